@@ -1,0 +1,430 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst  AWASH-SWD specification and implementation plan
+.. ---------------------------------------------------------------------------
+
+===========================
+AWASH-SWD decoder datasheet
+===========================
+
+1 Design
+========
+
+AWASH-SWD is a sliding-window min-sum decoder for the syndromes of two
+[[144,12,12]] bivariate-bicycle code modules, with the syndrome link PHY
+integrated. It is built in ASAP7 for 900 MHz at the slow corner (SS,
+0.63 V, 100 C). The block ``swd_top`` holds the PHY (``u_phy``, a black
+box), the top-level logic and four identical decoder partitions
+(``swd_part``), one for each module and basis: ``u_part_x0``,
+``u_part_x1``, ``u_part_z0`` and ``u_part_z1``.
+
+Data flows from west to east. The PHY delivers each syndrome round as
+five 64-bit words. The framer assembles the round and splits it into
+four streams of 72 detectors, which spine stations carry to the
+partitions. Each partition keeps a window of six rounds, runs
+column-layered min-sum belief propagation (BP) over it, resolves what
+BP leaves unsatisfied, commits the oldest three rounds and sends a
+two-beat correction record east. The merger forwards the records to the
+feed-forward controller, which abuts the east edge. Software loads the
+detector error model (DEM) into both partitions of a basis with one
+write over APB.
+
+The ports, registers and protocols are given in the interface
+specification (AWASH-SWD ports, registers and timing). This document
+gives the decoding function, the memories, the schedule, the floorplan
+and the clocking.
+
+2 Main figures
+==============
+
+The main targets and the figures that they fix are listed below.
+
+==================================  =====================  ======================================
+Item                                Target                 Design value
+==================================  =====================  ======================================
+Core clock                          900 MHz at SS          1.111 ns
+APB clock                           100 MHz, asynchronous  10 ns
+Placed cells                        about 121,000          section 10
+Partitions                          4                      one ``swd_part``, placed 4 times
+SRAMs                               44                     11 a partition
+BP lanes (``LANES``)                12 to 36               12
+Window                              6 rounds               commit of the oldest 3
+Window time                         3,200 cycles at most   2,996 cycles at the iteration cap
+Iteration cap                       fits 3,200 cycles      6
+Turnaround                          24 cycles at most      section 8.3
+==================================  =====================  ======================================
+
+3 Clocks, resets and modes
+==========================
+
+The clock domains and modes are listed below.
+
+=============  ==============  ===========  =============================================
+Clock          Port            Period       Reaches
+=============  ==============  ===========  =============================================
+``core_clk``   ``core_clk``    1.111 ns     partitions, PHY ``clk`` pin, framer, stations, merger, bridge core half
+``apb_pclk``   ``apb_pclk``    10 ns        APB registers, PHY sideband, bridge APB half
+=============  ==============  ===========  =============================================
+
+Both clocks run at 10 ns in mode ``shift`` (``scan_en`` = 1). Mode
+``func`` holds ``scan_en`` at 0. Uncertainty is 30 ps for setup and
+8 ps for hold, on-chip variation is 5% early and late, and the SRAMs,
+which have only a typical view, are derated by 10%.
+
+Each domain has its own reset pin, synchronized by two flip-flops in its
+own domain. Every flip-flop has a synchronous reset or none, because the
+kit's scan flip-flops have no asynchronous reset. Every clock gate
+passes the clock while its domain's synchronized reset is asserted, so
+that gated registers see the reset. The synchronized core reset reaches
+the four partitions' ``rst_n`` through two station registers each, so
+all four leave reset in the same cycle. The behaviour of each reset
+alone is given in the interface specification, section 7.
+
+4 Top level
+===========
+
+The top-level units are listed below.
+
+=========================  =======================  ================================================
+Unit                       Module                   Function
+=========================  =======================  ================================================
+PHY receive register       ``swd_phy_rx``           registers ``rx_data``, ``rx_valid``, ``rx_tag``
+Round framer               ``swd_framer``           assembles rounds by tag, checks order, splits four ways
+Spine station              ``swd_spine_station``    one register stage of a partition's links
+Output merger              ``swd_merger``           buffers, round-robin arbiter, east credits
+APB registers              ``swd_apb_regs``         register map, PHY configuration and status
+APB bridge                 ``swd_apb_bridge``       request and acknowledge between the two domains
+Reset synchronizer         ``swd_reset_sync``       two-flop reset synchronizer
+Two-flop synchronizer      ``swd_sync2``            level synchronizer
+Clock gate                 ``swd_clock_gate``       wrapper of the kit's integrated clock gate
+=========================  =======================  ================================================
+
+Each partition's input link (``syn_*``, ``cfg_*``, ``rst_n``) passes the
+PHY receive register or the bridge register, the framer or bridge output
+register and two spine stations, so every partition sees a round 4
+cycles after its last word. Each output link (``cor_*``) passes two
+stations, the merger register and the output register, 4 cycles to the
+east pins. The status word of each partition is read through one
+station.
+
+5 Decoding model
+================
+
+5.1 Code structure
+------------------
+
+Each partition decodes one basis of one code module. A round has 72
+detectors, one per check. Check ``c`` is at row ``c / 6`` and position
+``c mod 6``, so the checks of a round form 12 rows of 6. A shift of the
+code's group Z12 x Z6 by ``(a, b)`` moves check ``(i, j)`` to
+``((i + a) mod 12, (j + b) mod 6)``. The data qubits form two blocks of
+72, L (qubits 0 to 71) and R (72 to 143), laid out in the same way.
+
+5.2 Fault columns
+-----------------
+
+The DEM for one round is a set of fault columns, grouped in at most 12
+classes. Class ``k`` has ``rows_k`` rows (0 to 12), and its columns are
+the shifts ``(i, j)`` with ``i < rows_k`` and ``j < 6`` of one base
+fault. The base fault has up to 7 edges and up to 2 data effects. Edge
+``e`` is ``(dr_e, a_e, b_e)``, and column ``(k, i, j)`` of window round
+``w`` touches check ``((i + a_e) mod 12, (j + b_e) mod 6)`` of window
+round ``w + dr_e``, where ``dr_e`` is 0 or 1. An edge with
+``w + dr_e = 6`` lies outside the window and is dropped. Data effect
+``d`` is ``(block_d, a_d, b_d)``, and the column flips data qubit
+``72 block_d + 6 ((i + a_d) mod 12) + ((j + b_d) mod 6)``.
+No two valid edges of a class may be equal, so that no column touches a
+check twice. A dropped edge keeps a stored sign of 0, and when its
+column is met again in the next window the edge is treated like any
+other.
+
+Within a round the columns are ordered by class and then by row and
+position. Column ``(k, i, j)`` has index ``6 (base_k + i) + j``, where
+``base_k`` is the sum of ``rows`` over the classes before ``k``. The
+rows of all classes add up to at most 126, so a round has at most 756
+columns. A class that would take the total past 126 is skipped, and
+``dem_error`` is set in status.
+
+5.3 Numbers
+-----------
+
+The number formats are listed below.
+
+=======================  =========================  ======================
+Quantity                 Format                     Range
+=======================  =========================  ======================
+Prior LLR ``p``          unsigned, 5 bits           0 to 31
+Message magnitude        unsigned, 4 bits           0 to 15
+Message ``m``            sign and magnitude         -15 to 15
+Posterior ``L``          two's complement, 7 bits   -63 to 63
+=======================  =========================  ======================
+
+5.4 Check state
+---------------
+
+Every check of the six window rounds holds the state below, in a
+register array inside the lane array.
+
+=========  =====  ============================================================
+Field      Bits   Meaning
+=========  =====  ============================================================
+``min1``   4      least magnitude sent to the check
+``min2``   4      second least magnitude
+``idx``    8      sender of ``min1``: ``{dr, class[3:0], edge[2:0]}``, or ``0xFF`` for none
+``par``    1      detector parity: ``det`` XOR the signs of all current messages
+``acc``    1      parity of the hard decisions of this iteration's senders
+``det``    1      detector of the round, with the boundary applied
+=========  =====  ============================================================
+
+A new check starts with ``min1`` = ``min2`` = 15, ``idx`` = ``0xFF``,
+``par`` = ``det``, ``acc`` = 0.
+
+Each column also keeps its 7 edge signs in the edge-sign memories and
+its posterior in the posterior memories (section 7).
+
+5.5 Column update
+-----------------
+
+In each BP cycle the lanes update ``LANES`` = 12 columns: two rows of
+one class of one window round. For a column with prior ``p`` and each
+edge ``e`` that is valid and not dropped, with check state ``S`` of
+check ``c_e`` as it was after the updates of all cycles up to two
+cycles earlier (section 5.6):
+
+#. The column is *fresh* in the first iteration of a window if its round
+   is new to the window (every round in a first window, rounds 3 to 5
+   otherwise). A fresh column has old signs ``s_e`` = 0 and messages
+   ``m_e`` = 0.
+#. Otherwise ``s_e`` is the column's stored edge sign, the magnitude is
+   ``S.min2`` if ``S.idx`` equals ``{dr_e, k, e}`` and ``S.min1``
+   otherwise, and the sign of ``m_e`` is ``S.par XOR s_e``.
+#. ``L = sat63(p + sum of m_e)``, clamped to -63 to 63. The hard
+   decision is ``h = (L < 0)``.
+#. For each edge, ``q_e = L - m_e``, the new sign ``n_e = (q_e < 0)`` and
+   the new magnitude ``u_e = min(|q_e|, 15)``.
+#. The posterior memory receives ``L`` and the edge-sign memory receives
+   ``n_e`` for each valid, kept edge and 0 for the others.
+
+Idle lanes (a class with an odd number of rows leaves the second row of
+its last cycle idle) change nothing.
+
+5.6 Check update
+----------------
+
+All edges of one cycle that reach check ``c`` form the update set ``U``
+(at most one for each edge number). The updates of cycle ``t`` are
+applied to the state left by the updates of all earlier cycles, and
+reads in cycle ``t + 2`` and later see them. For a non-empty ``U``:
+
+#. ``par`` is inverted once for each member with ``s_e != n_e``, and
+   ``acc`` once for each member with ``h`` = 1.
+#. If a member is not fresh and ``idx`` equals its ``{dr_e, k, e}``,
+   the start values are ``(min2, 0xFF, 15)``, otherwise
+   ``(min1, idx, min2)``, written ``(m1, i1, m2)``.
+#. ``v`` is the least ``u_e`` in ``U``, taking the lowest edge number on
+   a tie, and ``x`` is that member's ``{dr_e, k, e}``.
+#. If ``v < m1`` the new state is ``(v, x, m1)``, else if ``v < m2`` it
+   is ``(m1, i1, v)``, else ``(m1, i1, m2)``.
+
+This delayed schedule with D = 2 is the one that the RTL implements. The
+check-state loop is spread over two pipeline stages with no bypass, and
+the reference model runs the same schedule, so the two agree bit for
+bit.
+
+5.7 Iterations and stopping
+---------------------------
+
+One iteration visits window rounds 0 to 5 in order and, within a round,
+the classes in order and their rows two at a time. ``acc`` is cleared
+for every check before each iteration, which starts two cycles after
+the previous one has made its last update. After an iteration has made
+all its updates, the window is *satisfied* when ``acc`` equals ``det``
+for all 432 checks. BP stops when the window is satisfied or when the
+iteration count reaches ``CTRL.iter_cap``.
+
+While each iteration runs, three accumulators are rebuilt from zero:
+the frame (144 bits, inverted by every data effect of a column of rounds
+0 to 2 with ``h`` = 1), the boundary (72 bits, inverted at check ``c``
+by every edge with ``dr`` = 1 from a column of round 2 with ``h`` = 1)
+and the residual, ``acc XOR det``. When BP stops they are final.
+
+5.8 Post-processing
+-------------------
+
+If BP stops unsatisfied, the post-processor grows clusters along time
+at each check position. For position ``c`` it takes the defects
+``r(w, c) = acc XOR det`` of rounds 0 to 5 in order and pairs the first
+with the second, the third with the fourth and the fifth with the sixth. A pair that joins round ``w1 <= 2`` to round ``w2 >= 3``
+inverts the boundary at ``c``. A defect at round 0 to 2 left without a
+partner inverts the boundary at ``c`` and counts as pushed. Pairs within
+rounds 0 to 2 count as resolved and change nothing else, and defects
+in rounds 3 to 5 are left to the next window. ``pairs`` counts the pairs
+that have their first defect in rounds 0 to 2.
+
+5.9 Commit and window load
+--------------------------
+
+The commit writes the record of the interface specification, section
+6.2, to the commit ring, scans the posteriors of the committed columns
+for ``min_llr`` and ``low_count`` (magnitude below ``CTRL.threshold``)
+and passes the boundary to the window buffer.
+
+A window starts when no window is in progress and the window buffer
+holds 6 rounds (first window) or 3 rounds. At the start of a window
+other than the first, the check states of old rounds 3 to 5 move to
+rounds 0 to 2, with ``par`` and ``det`` of new round 0 inverted where
+the boundary is 1. The new rounds' checks take their detectors and
+start as in section 5.4, and their columns are fresh. The edge-sign and
+posterior slots form a ring of six rounds, so the move is a change of
+base. The first window starts with every check new and a zero
+boundary.
+
+6 Partition units
+=================
+
+The partition's units are listed below.
+
+==========================  ===================  ===============================================
+Unit                        Module               Function
+==========================  ===================  ===============================================
+BP lane array               ``swd_bp_array``     12 lanes, check-state array, read and update networks
+Post-processor              ``swd_postproc``     time clusters of the residual, boundary flips
+Commit unit                 ``swd_commit``       commit record, posterior scan, ring, output port
+Window buffer               ``swd_window``       six round slots, boundary register
+Control                     ``swd_part_ctrl``    window sequencing, iteration count, DEM access, status
+==========================  ===================  ===============================================
+
+7 Memories
+==========
+
+7.1 Partition memories
+----------------------
+
+Every partition holds the 11 memories below. All are ASAP7 fake macros
+with a typical timing view and a 218 ps read, so every figure that
+depends on them is an estimate.
+
+=================  =====  ======================  =========================================
+Use                Count  Macro                   Content
+=================  =====  ======================  =========================================
+Prior memory       1      ``fakeram_256x64``      per-cycle prior words
+Class memory       1      ``fakeram_256x64``      class descriptors
+Posterior          4      ``fakeregfile_128x64``  nine 7-bit posteriors a word
+Edge signs         4      ``fakeregfile_128x64``  nine 7-bit edge-sign groups a word
+Commit ring        1      ``fakeram7_64x256``     the last 64 commit records
+=================  =====  ======================  =========================================
+
+7.2 Class memory
+----------------
+
+Class ``k`` takes words ``2k`` and ``2k + 1``. Values of ``a`` from 12 to
+15 are read as ``a - 12``, values of ``b`` of 6 and 7 as ``b - 6``, and
+``rows`` above 12 as 12.
+
+=========  ===============  ======================================================
+Word       Bits             Field
+=========  ===============  ======================================================
+``2k``     ``9e+8``         edge ``e`` valid (``e`` = 0 to 6)
+``2k``     ``9e+7``         ``dr_e``
+``2k``     ``9e+6:9e+3``    ``a_e``
+``2k``     ``9e+2:9e``      ``b_e``
+``2k+1``   ``3:0``          ``rows_k``
+``2k+1``   ``9d+12``        data effect ``d`` valid (``d`` = 0, 1)
+``2k+1``   ``9d+11``        ``block_d``
+``2k+1``   ``9d+10:9d+7``   ``a_d``
+``2k+1``   ``9d+6:9d+4``    ``b_d``
+=========  ===============  ======================================================
+
+The control unit reads the descriptor of the next class ahead of each
+class change, so the class memory gives at most one read a cycle.
+
+7.3 Prior memory
+----------------
+
+BP cycle ``n`` of a round (0 to 68, counted over the classes in order)
+reads word ``n``. Lane ``l`` (0 to 11) takes bits ``5l+4`` to ``5l`` as
+its prior and handles column ``(k, i0 + l / 6, l mod 6)``, where ``i0``
+is the first row of the cycle. Every round uses the same words.
+
+7.4 Posterior and edge-sign memories
+------------------------------------
+
+Column ``x`` of window slot ``r`` has slot ``84 r + x / 9`` words into
+the ring and field ``x mod 9`` of that word. Word ``W`` is word ``W / 4``
+of bank ``W mod 4``. Field ``f`` occupies bits ``7f+6`` to ``7f``. A
+posterior field holds ``L``, and an edge-sign field holds ``n_e`` in bit
+``e``. Window round ``w`` lives in slot ``(base + w) mod 6``, where
+``base`` advances by 3 at each window load. 6 x 84 = 504 words fit the
+512 of the four banks.
+
+A cycle's 12 columns start at a multiple of 6, so they lie in at most 3
+consecutive words, which are in 3 different banks. Writes use the
+macro's bit mask, so a word shared by two cycles is never read back for
+a merge. Each bank therefore needs at most one read and one write a
+cycle.
+
+7.5 Port use
+------------
+
+Every SRAM read and write is a pipeline stage of its own. In each BP
+cycle the prior memory gives one read, the class memory at most one,
+the edge-sign banks up to 3 reads and 3 writes in different banks, and
+the posterior banks up to 3 writes. The commit's posterior scan uses
+the posterior read ports, which BP leaves free. Every bank therefore
+needs at most one read and one write a cycle, within its 128 words.
+
+8 Schedule
+==========
+
+8.1 Iteration
+-------------
+
+A round with the full DEM (10 classes of 12 rows and one of 6) takes
+63 BP cycles, and an iteration 6 x 63 + 2 = 380 cycles.
+
+8.2 Window
+----------
+
+The window cycle at the iteration cap is budgeted below.
+
+=============================================  =======
+Step                                           Cycles
+=============================================  =======
+Window load                                    8
+BP, 6 iterations of 380 cycles                 2,280
+Pipeline drain after the last column           16
+Post-processing (only when unsatisfied)        640
+Commit (posterior scan, ring write)            64
+Total, against 3,200                           3,008
+=============================================  =======
+
+Three rounds arrive every 3,240 cycles, so the decoder keeps pace with
+232 cycles to spare. The iteration cap resets to 6, the largest count
+that fits.
+
+8.3 Turnaround
+--------------
+
+When the next window's rounds are already present and nothing is left
+to post-process, the next window's first edge-sign read follows the
+last posterior write within 24 cycles: drain, window load and the first
+read stage.
+
+9 Floorplan
+===========
+
+The die is a rectangle of about 1.2 : 1, with a spine running west to
+east at mid-height. ``u_part_x0`` (north-west) and ``u_part_z0``
+(north-east) lie north of the spine, with a 12 um channel between them,
+and ``u_part_x1`` and ``u_part_z1`` are their mirror images south of it.
+The PHY sits 8 um from the west edge, centered on the spine, with its
+pins facing east and an 8 um halo. The core clock enters at the mouth of
+the channel between the north partitions. The partitions route on M1 to
+M6, with supply pins on M6, and the top routes on M1 to M7 with its
+power mesh on M8 and M9.
+
+10 Size
+=======
+
+``LANES`` is 12, the low end of the accepted range, because the check
+array and its read and update networks are the largest logic in the
+partition. The cell figures of each run are given in the run records.

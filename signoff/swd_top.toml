@@ -1,0 +1,58 @@
+# ---------------------------------------------------------------------------
+# swd_top.toml  Sign-off configuration of the assembled block
+# ---------------------------------------------------------------------------
+include  = "signoff/swd_top.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/swd_top/synth/swd_top.v"
+def   = "build/swd_top/6_final.def"
+gds   = "build/swd_top/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/swd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/swd_top_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Hardened partition and PHY
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "swd_part"
+lef  = "build/swd_part/views/swd_part.lef"
+gds  = "build/swd_part/6_final.gds"
+lib  = { slow = "build/swd_part/views/swd_part_ss.lib", typical = "build/swd_part/views/swd_part_tt.lib", fast = "build/swd_part/views/swd_part_ff.lib" }
+
+[[macro]]
+name  = "link_phy"
+lef   = "views/link_phy/link_phy.lef"
+lib   = { slow = "views/link_phy/link_phy_ss.lib", typical = "views/link_phy/link_phy_tt.lib", fast = "views/link_phy/link_phy_ff.lib" }
+model = ["tb/swd_tb_pkg.sv", "tb/link_phy_model.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after floorplan and placement"
