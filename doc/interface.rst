@@ -143,14 +143,20 @@ The framer accepts words only while the link is enabled (``PHY_CFG``
 bit 0 is 1, seen through a synchronizer). It expects word indices 0 to 4
 in order with equal parity. A round is complete when word 4 arrives,
 and is then delivered to all four partitions in the same cycle with the
-round counter, which counts delivered rounds modulo 16 from 0 after
-reset.
+round number modulo 16, which is 0 for the first round after reset.
 
 A word with an unexpected index or parity ends the partial round, which
-is dropped and counted in ``FRAME_DROPS``. If the offending word has
+is dropped and counted in ``TOP_STATUS.frame_drops``. If the offending word has
 index 0 it starts a new round, otherwise the framer waits for the next
 word with index 0. When the link is disabled, a partial round is
-dropped and counted in the same way. Words that arrive during a core
+dropped and counted in the same way.
+
+The round number on ``syn_round`` also advances for every dropped
+round, and for a round lost whole, which shows as a new round that
+starts with the parity of the last round started. Both are counted in
+``TOP_STATUS.frame_drops``. The partitions therefore see every gap in
+``syn_round``. The parity of the first round after the link is enabled
+is not compared. Words that arrive during a core
 reset are neither stored nor counted.
 
 3.4 Latency
@@ -196,8 +202,10 @@ neighbor's receive side must be reset with ``core_rst_n``
 
 Each partition's corrections wait in a merger buffer of 4 beats. The
 partition holds one credit for each free beat and regains it through
-``cor_credit``. The merger picks between partitions with ready
-corrections in round-robin order, starting after the one last sent,
+``cor_credit``. It sends a correction only while it holds at least 2
+credits, and sends both beats on consecutive cycles. The merger picks between partitions with ready
+corrections in round-robin order, starting after the one last sent
+(with ``u_part_x0`` first after a reset),
 and always sends both beats of a correction together. With no
 contention and credits available, a beat on a partition's ``cor_*``
 ports appears on ``east_*`` exactly 4 cycles later.
@@ -217,9 +225,20 @@ has answered. All other accesses complete with ``apb_pready`` = 1 in
 their access phase.
 
 A bridge access that finds the core domain in reset, or that is in
-flight when either reset is asserted, completes with ``apb_pslverr``
-= 1 and has no effect then or later. An APB reset during an access
-ends it without a response.
+flight when the core reset is asserted, completes with ``apb_pslverr``
+= 1 and is never carried out after the reset. A configuration write
+that had already reached the partitions before the reset keeps its
+effect. An APB reset during an access ends it without a response, and
+the core half drops any result that arrives for it. A core reset of
+any legal length is seen by the APB half, because the core half holds
+a flag from the reset until the APB half has acknowledged it. The core
+domain counts as in reset until then, which is up to 6 ``apb_pclk``
+cycles after ``core_rst_n`` rises, so a core-register access in that
+time ends with ``apb_pslverr`` = 1. Accesses to APB-domain registers
+complete normally from the first cycle after ``apb_presetn`` rises.
+
+A read of ``DEM_WRITE`` returns 0. An address that is not a multiple
+of 4 is unmapped.
 
 5.2 Register map
 ----------------
@@ -278,7 +297,7 @@ reset and saturate.
 Bits       Field                 Meaning
 =========  ====================  ============================================
 ``15:0``   ``rounds``            rounds delivered to the partitions (wraps)
-``23:16``  ``frame_drops``       partial rounds dropped
+``23:16``  ``frame_drops``       rounds dropped or lost whole
 ``24``     ``credit_overflow``   an east credit was dropped (sticky)
 ``28:25``  ``credits``           east credits held now
 =========  ====================  ============================================
@@ -300,7 +319,8 @@ Bits       Field                 Meaning
 ``0x201`` - ``0x3FF``  ignored
 =====================  ============================================================
 
-A DEM write while ``CTRL.enable`` is 1 is ignored by the partition.
+A DEM write while ``CTRL.enable`` or ``busy`` is 1 is ignored by the
+partition (section 6.4).
 
 6.2 Commit record
 -----------------
@@ -365,11 +385,15 @@ that rounds can be dropped in the window buffer.
 Bits       Field            Reset    Meaning
 =========  ===============  =======  ========================================
 ``0``      ``enable``       0        accept rounds and decode
-``4:1``    ``iter_cap``     6        iteration cap (0 or above 6 reads as 6)
+``4:1``    ``iter_cap``     7        iteration cap (0 or above 7 reads as 7)
 ``10:5``   ``threshold``    4        low-confidence threshold for ``low_count``
 =========  ===============  =======  ========================================
 
 Rounds that arrive while ``enable`` is 0 are ignored and not counted.
+DEM writes are carried out only while ``enable`` is 0 and no window is
+in progress (``busy`` in the status word is 0), and are ignored
+otherwise, so that software must wait for ``busy`` to fall after
+clearing ``enable``.
 Clearing ``enable`` lets a window in progress finish, and discards the
 rounds held in the window buffer, so that the next window after the
 enable is set again is a first window.

@@ -48,8 +48,8 @@ Partitions                          4                      one ``swd_part``, pla
 SRAMs                               44                     11 a partition
 BP lanes (``LANES``)                12 to 36               12
 Window                              6 rounds               commit of the oldest 3
-Window time                         3,200 cycles at most   2,996 cycles at the iteration cap
-Iteration cap                       fits 3,200 cycles      6
+Window time                         3,200 cycles at most   3,008 cycles at the cap, worst DEM
+Iteration cap                       fits 3,200 cycles      7
 Turnaround                          24 cycles at most      section 8.3
 ==================================  =====================  ======================================
 
@@ -74,7 +74,9 @@ Each domain has its own reset pin, synchronized by two flip-flops in its
 own domain. Every flip-flop has a synchronous reset or none, because the
 kit's scan flip-flops have no asynchronous reset. Every clock gate
 passes the clock while its domain's synchronized reset is asserted, so
-that gated registers see the reset. The synchronized core reset reaches
+that gated registers see the reset. The bridge's read-capture register has
+no reset, so its gate stays closed during reset and the register keeps
+the answer that the APB half may still be sampling. The synchronized core reset reaches
 the four partitions' ``rst_n`` through two station registers each, so
 all four leave reset in the same cycle. The behaviour of each reset
 alone is given in the interface specification, section 7.
@@ -190,10 +192,11 @@ edge ``e`` that is valid and not dropped, with check state ``S`` of
 check ``c_e`` as it was after the updates of all cycles up to two
 cycles earlier (section 5.6):
 
-#. The column is *fresh* in the first iteration of a window if its round
-   is new to the window (every round in a first window, rounds 3 to 5
-   otherwise). A fresh column has old signs ``s_e`` = 0 and messages
-   ``m_e`` = 0.
+#. An edge is *fresh* in the first iteration of a window if its check
+   has not yet been sent to in this window: every edge of a column whose
+   round is new (every round in a first window, rounds 3 to 5
+   otherwise), and every edge with ``dr_e`` = 1 of a column of round 2.
+   A fresh edge has old sign ``s_e`` = 0 and message ``m_e`` = 0.
 #. Otherwise ``s_e`` is the column's stored edge sign, the magnitude is
    ``S.min2`` if ``S.idx`` equals ``{dr_e, k, e}`` and ``S.min1``
    otherwise, and the sign of ``m_e`` is ``S.par XOR s_e``.
@@ -217,7 +220,7 @@ reads in cycle ``t + 2`` and later see them. For a non-empty ``U``:
 
 #. ``par`` is inverted once for each member with ``s_e != n_e``, and
    ``acc`` once for each member with ``h`` = 1.
-#. If a member is not fresh and ``idx`` equals its ``{dr_e, k, e}``,
+#. If a member's edge is not fresh and ``idx`` equals its ``{dr_e, k, e}``,
    the start values are ``(min2, 0xFF, 15)``, otherwise
    ``(min1, idx, min2)``, written ``(m1, i1, m2)``.
 #. ``v`` is the least ``u_e`` in ``U``, taking the lowest edge number on
@@ -241,11 +244,13 @@ all its updates, the window is *satisfied* when ``acc`` equals ``det``
 for all 432 checks. BP stops when the window is satisfied or when the
 iteration count reaches ``CTRL.iter_cap``.
 
-While each iteration runs, three accumulators are rebuilt from zero:
+While each iteration runs, four accumulators are rebuilt from zero:
 the frame (144 bits, inverted by every data effect of a column of rounds
 0 to 2 with ``h`` = 1), the boundary (72 bits, inverted at check ``c``
-by every edge with ``dr`` = 1 from a column of round 2 with ``h`` = 1)
-and the residual, ``acc XOR det``. When BP stops they are final.
+by every edge with ``dr`` = 1 from a column of round 2 with ``h`` = 1),
+the crossing signs (72 bits, inverted at check ``c`` by every such edge
+with ``n_e`` = 1) and the residual, ``acc XOR det``. When BP stops they
+are final.
 
 5.8 Post-processing
 -------------------
@@ -268,11 +273,21 @@ The commit writes the record of the interface specification, section
 for ``min_llr`` and ``low_count`` (magnitude below ``CTRL.threshold``)
 and passes the boundary to the window buffer.
 
+The window buffer takes a round when it has a free slot. A round that
+finds no free slot is dropped and counted, and a round whose
+``syn_round`` is not one more (modulo 16) than that of the last round
+taken shows a gap. In both cases the rounds held are discarded and the
+next window is a first window, which starts from the rounds after the
+gap. A window in progress finishes and commits as usual.
+
 A window starts when no window is in progress and the window buffer
 holds 6 rounds (first window) or 3 rounds. At the start of a window
 other than the first, the check states of old rounds 3 to 5 move to
-rounds 0 to 2, with ``par`` and ``det`` of new round 0 inverted where
-the boundary is 1. The new rounds' checks take their detectors and
+rounds 0 to 2. The committed columns of old round 2 leave the checks of
+new round 0, so at each of its checks ``det`` is inverted where the
+boundary is 1, ``par`` is inverted where the boundary XOR the crossing
+signs is 1, and a check whose ``idx`` has ``dr`` = 1 restarts its
+minima as ``(min2, 0xFF, 15)``. The new rounds' checks take their detectors and
 start as in section 5.4, and their columns are fresh. The edge-sign and
 posterior slots form a ring of six rounds, so the move is a change of
 base. The first window starts with every check new and a zero
@@ -378,28 +393,33 @@ needs at most one read and one write a cycle, within its 128 words.
 8.1 Iteration
 -------------
 
-A round with the full DEM (10 classes of 12 rows and one of 6) takes
-63 BP cycles, and an iteration 6 x 63 + 2 = 380 cycles.
+A round takes one BP cycle for every two rows of each class, rounded up
+for each class. The full DEM (10 classes of 12 rows and one of 6) takes
+63 cycles a round, and the slowest legal DEM (12 classes with odd row
+counts, 126 rows) takes 69. An iteration is six rounds and 2 idle
+cycles, 380 cycles with the full DEM and 416 at worst.
 
 8.2 Window
 ----------
 
-The window cycle at the iteration cap is budgeted below.
+The window cycle at the iteration cap, with the slowest legal DEM, is
+budgeted below.
 
 =============================================  =======
 Step                                           Cycles
 =============================================  =======
 Window load                                    8
-BP, 6 iterations of 380 cycles                 2,280
+BP, 7 iterations of 416 cycles                 2,912
 Pipeline drain after the last column           16
-Post-processing (only when unsatisfied)        640
+Post-processing (only when unsatisfied)        8
 Commit (posterior scan, ring write)            64
 Total, against 3,200                           3,008
 =============================================  =======
 
-Three rounds arrive every 3,240 cycles, so the decoder keeps pace with
-232 cycles to spare. The iteration cap resets to 6, the largest count
-that fits.
+The post-processor treats the 72 check positions in parallel and takes
+two cycles, well inside its line. Three rounds arrive every 3,240
+cycles, so the decoder keeps pace. The iteration cap resets to 7, the
+largest count that fits, and 8 iterations would take 3,424 cycles.
 
 8.3 Turnaround
 --------------
