@@ -1,0 +1,184 @@
+# ---------------------------------------------------------------------------
+# checks.mk  Own checks beside the sign-off command
+# ---------------------------------------------------------------------------
+include tools/checks.mk
+
+BUILD  ?= build
+PYTHON ?= python3
+CHECKS ?= $(BUILD)/checks
+KIT    ?= $(FLOW_HOME)/platforms/asap7
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+# The partition's chains are stitched during placement, the top's after the
+# clock tree, so the top is checked on its clock tree database.
+PART_PLACED_DEF    ?= $(BUILD)/swd_part/3_place.def
+TOP_PLACED_DEF     ?= $(BUILD)/swd_top/4_cts.def
+TOP_FINAL_DEF      ?= $(BUILD)/swd_top/6_final.def
+PART_SYNTH_NETLIST ?= $(BUILD)/swd_part/synth/swd_part.v
+TOP_SYNTH_NETLIST  ?= $(BUILD)/swd_top/synth/swd_top.v
+PART_NETLIST       ?= $(BUILD)/swd_part/6_final.v
+TOP_NETLIST        ?= $(BUILD)/swd_top/6_final.v
+PART_SPEF          ?= $(BUILD)/swd_part/6_final.spef
+TOP_SPEF           ?= $(BUILD)/swd_top/6_final.spef
+IR_FOLDER          ?= $(BUILD)/signoff/swd_top/ir
+TOP_DESIGN         ?= designs/swd_top.json
+
+export PART_NETLIST TOP_NETLIST PART_SPEF TOP_SPEF
+
+KIT_LEFS   = $(addprefix $(KIT)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                                     asap7sc7p5t_28_SL_1x_220121a.lef)
+SRAM_LEFS  = $(addprefix $(KIT)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef fakeram7_64x256.lef)
+PHY_LEF    = views/link_phy/link_phy.lef
+PART_LEF   = $(BUILD)/swd_part/views/swd_part.lef
+SRAM_MODELS = models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeram7_64x256.v
+PHY_MODEL   = tb/swd_tb_pkg.sv tb/link_phy_model.sv
+PHY_VIEW    = views/link_phy/link_phy.v
+
+# ---------------------------------------------------------------------------
+# Limits
+# ---------------------------------------------------------------------------
+# Sign-off solves static IR at the typical corner (TT, 0.7 V), and the
+# PHY pin drop is given as a share of that supply.
+IR_SUPPLY_V  ?= 0.70
+PHY_IR_LIMIT ?= 2.0
+SLVT_LIMIT   ?= 28
+
+# $(call logged,COMMAND,LOG,PASS_LINE): run, show the log's end, want the pass line
+logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$status -eq 0 && grep -q '$(3)' $(2)
+
+.PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
+        check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
+        xprop-bad phy-ir slvt flat-timing
+
+own-checks: check-floorplan scan-shift xprop phy-ir slvt flat-timing
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan rules of the placed design
+# ---------------------------------------------------------------------------
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check_part_floorplan = $(PYTHON) scripts/check_floorplan.py --level part --def $(PART_PLACED_DEF) \
+                       --settings flow/part/settings.tcl --limits signoff/swd_part.limits.toml \
+                       --lef $(KIT_LEFS) $(SRAM_LEFS)
+check_top_floorplan  = $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PLACED_DEF) \
+                       --settings flow/top/settings.tcl --limits signoff/swd_top.limits.toml \
+                       --lef $(KIT_LEFS) $(SRAM_LEFS) $(PHY_LEF) $(PART_LEF)
+
+check-floorplan-part: place-part
+	$(check_part_floorplan)
+
+check-floorplan-top: cts-top
+	$(check_top_floorplan)
+
+# CI places the partition alone and checks the top only where one was built.
+check-floorplan-ci: place-part
+	$(check_part_floorplan)
+	$(if $(wildcard $(TOP_PLACED_DEF)),$(check_top_floorplan),@echo "no placed top to check")
+
+# The bad case must fail, and on each rule that it breaks.
+check-floorplan-bad:
+	mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/check_floorplan.py --level part --def tests/cases/floorplan_bad/swd_part_bad.def \
+	    --settings flow/part/settings.tcl --limits signoff/swd_part.limits.toml \
+	    --lef $(KIT_LEFS) $(SRAM_LEFS) > $(CHECKS)/floorplan_bad.log; then \
+	    echo "the bad floorplan passed"; exit 1; fi
+	while read -r rule; do \
+	    grep -q "^FAIL  $$rule  " $(CHECKS)/floorplan_bad.log || { echo "not caught: $$rule"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected_failures.txt
+	@echo "bad floorplan rejected on every expected rule"
+
+# ---------------------------------------------------------------------------
+# Cell models
+# ---------------------------------------------------------------------------
+# The kit models the RVT cells only. LVT and SLVT get renamed copies,
+# without the primitives, which the RVT file already defines.
+CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
+KIT_MODELS  = $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+              asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+$(CELL_MODELS): $(KIT_MODELS)
+	mkdir -p $(@D)
+	cat $^ > $@.rvt
+	for flavor in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $@.rvt; \
+	done > $@.other
+	cat $@.rvt $@.other > $@
+	rm $@.rvt $@.other
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+scan-shift: scan-shift-part scan-shift-top
+
+scan-shift-part: $(CELL_MODELS) final-part
+	mkdir -p $(CHECKS)/scan_part
+	$(PYTHON) scripts/scan_chains.py --netlist $(PART_NETLIST) --top swd_part --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	    --chains 8 --svh $(CHECKS)/scan_part/chains.svh
+	$(PYTHON) scripts/file_list.py $(CHECKS)/scan_part/files.f --include $(CHECKS)/scan_part \
+	    $(CELL_MODELS) $(SRAM_MODELS) $(PART_NETLIST) tests/scan/scan_shift_tb.sv
+	$(call logged,$(call simulate_netlist,$(CHECKS)/scan_part/files.f,scan_shift_tb,),$(CHECKS)/scan_part/sim.log,SCAN SHIFT PASS)
+
+scan-shift-top: $(CELL_MODELS) final-part final-top
+	mkdir -p $(CHECKS)/scan_top
+	$(PYTHON) scripts/scan_chains.py --netlist $(TOP_NETLIST) --top swd_top --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	    $(PHY_LEF) $(PART_LEF) --block swd_part=$(PART_NETLIST) --chains 36 --svh $(CHECKS)/scan_top/chains.svh
+	$(PYTHON) scripts/file_list.py $(CHECKS)/scan_top/files.f --include $(CHECKS)/scan_top \
+	    $(CELL_MODELS) $(SRAM_MODELS) $(PHY_MODEL) $(PART_NETLIST) $(TOP_NETLIST) tests/scan/scan_shift_tb.sv
+	$(call logged,$(call simulate_netlist,$(CHECKS)/scan_top/files.f,scan_shift_tb,SCAN_TOP),$(CHECKS)/scan_top/sim.log,SCAN SHIFT PASS)
+
+# ---------------------------------------------------------------------------
+# Four-state outputs after reset
+# ---------------------------------------------------------------------------
+xprop: xprop-rtl $(if $(wildcard $(TOP_SYNTH_NETLIST)),xprop-netlist)
+
+xprop-rtl:
+	mkdir -p $(CHECKS)/xprop
+	$(PYTHON) scripts/file_list.py $(CHECKS)/xprop/rtl.f --design $(TOP_DESIGN) --drop $(PHY_VIEW) \
+	    models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) $(PHY_MODEL) tests/xprop/xprop_tb.sv
+	$(call logged,$(call simulate,$(CHECKS)/xprop/rtl.f,xprop_tb,),$(CHECKS)/xprop/rtl.log,XPROP PASS)
+
+xprop-netlist: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/xprop
+	$(PYTHON) scripts/file_list.py $(CHECKS)/xprop/netlist.f \
+	    $(CELL_MODELS) $(SRAM_MODELS) $(PHY_MODEL) $(PART_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) tests/xprop/xprop_tb.sv
+	$(call logged,$(call simulate_netlist,$(CHECKS)/xprop/netlist.f,xprop_tb,),$(CHECKS)/xprop/netlist.log,XPROP PASS)
+
+# The core reset is left high, so the check must fail.
+xprop-bad:
+	mkdir -p $(CHECKS)/xprop
+	$(PYTHON) scripts/file_list.py $(CHECKS)/xprop/rtl.f --design $(TOP_DESIGN) --drop $(PHY_VIEW) \
+	    models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) $(PHY_MODEL) tests/xprop/xprop_tb.sv
+	if $(call logged,$(call simulate,$(CHECKS)/xprop/rtl.f,xprop_tb,XPROP_NO_CORE_RESET),$(CHECKS)/xprop/bad.log,XPROP PASS); then \
+	    echo "the check passed without a core reset"; exit 1; fi
+	grep -q "XPROP FAIL" $(CHECKS)/xprop/bad.log
+	@echo "unknown outputs caught without a core reset"
+
+# ---------------------------------------------------------------------------
+# IR drop at the PHY supply pins
+# ---------------------------------------------------------------------------
+phy-ir:
+	$(PYTHON) scripts/phy_ir.py --power $(IR_FOLDER)/VDD.voltage.csv --ground $(IR_FOLDER)/VSS.voltage.csv \
+	    --def $(TOP_FINAL_DEF) --lef $(PHY_LEF) --instance u_phy --supply $(IR_SUPPLY_V) --limit $(PHY_IR_LIMIT)
+
+# ---------------------------------------------------------------------------
+# SLVT share over the block, each partition counted four times
+# ---------------------------------------------------------------------------
+slvt: final-part final-top
+	$(PYTHON) scripts/slvt_share.py $(PART_NETLIST):4 $(TOP_NETLIST) --limit $(SLVT_LIMIT)
+
+# ---------------------------------------------------------------------------
+# Flat timing of both levels with extracted parasitics
+# ---------------------------------------------------------------------------
+flat-timing: final-part final-top
+	mkdir -p $(CHECKS)/flat
+	status=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(CHECKS)/flat \
+	            $(call time_flat,scripts/flat_timing.tcl) > $(CHECKS)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
+	        grep "^FLAT\|rror" $(CHECKS)/flat/$${mode}_$${corner}.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
