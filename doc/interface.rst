@@ -366,8 +366,8 @@ Bits           Field                 Meaning
 
 ``max_window`` is the number of cycles from the first cycle of a
 window's load to the cycle in which its commit record is written to the
-ring, both included. ``max_turnaround`` is measured only when a window
-starts in the cycle after the previous window is released, and is the
+ring, both included. ``max_turnaround`` is measured only when a window's
+load starts within 2 cycles of the previous window's release, and is the
 number of cycles from the previous window's last posterior write to the
 new window's first edge-sign read (0 if they were in the same cycle).
 

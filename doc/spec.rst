@@ -48,7 +48,7 @@ Partitions                          4                      one ``swd_part``, pla
 SRAMs                               44                     11 a partition
 BP lanes (``LANES``)                12 to 36               12
 Window                              6 rounds               commit of the oldest 3
-Window time                         3,200 cycles at most   3,008 cycles at the cap, worst DEM
+Window time                         3,200 cycles at most   3,074 cycles at the cap, worst DEM
 Iteration cap                       fits 3,200 cycles      7
 Turnaround                          24 cycles at most      section 8.3
 ==================================  =====================  ======================================
@@ -412,14 +412,16 @@ Window load                                    8
 BP, 7 iterations of 416 cycles                 2,912
 Pipeline drain after the last column           16
 Post-processing (only when unsatisfied)        8
-Commit (posterior scan, ring write)            64
-Total, against 3,200                           3,008
+Commit (posterior scan, ring write)            130
+Total, against 3,200                           3,074
 =============================================  =======
 
 The post-processor treats the 72 check positions in parallel and takes
-two cycles, well inside its line. Three rounds arrive every 3,240
+two cycles, well inside its line. The posterior scan reads two banks a
+cycle, 126 cycles with the full DEM, and reads the committed slots in
+order, so it finishes each slot long before the next window writes it. Three rounds arrive every 3,240
 cycles, so the decoder keeps pace. The iteration cap resets to 7, the
-largest count that fits, and 8 iterations would take 3,424 cycles.
+largest count that fits, and 8 iterations would take 3,490 cycles.
 
 8.3 Turnaround
 --------------
