@@ -1,0 +1,37 @@
+# ---------------------------------------------------------------------------
+# place.tcl  Stage 3: placement and electrical repair
+# ---------------------------------------------------------------------------
+
+set stage_input $::env(FLOW_RESULTS)/2_floorplan.odb
+source [file dirname [info script]]/load.tcl
+set scripts [file dirname [info script]]
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------------------
+# Reports and database
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+source $scripts/../common/report.tcl
+report_stage 3_place
+check_setup -verbose > $results/reports/3_place_check_setup.txt
+
+write_db  $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
