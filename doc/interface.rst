@@ -389,7 +389,9 @@ Bits       Field            Reset    Meaning
 ``10:5``   ``threshold``    4        low-confidence threshold for ``low_count``
 =========  ===============  =======  ========================================
 
-Rounds that arrive while ``enable`` is 0 are ignored and not counted.
+A window takes ``iter_cap`` when it starts, so a ``CTRL`` write during a
+window applies from the next window. Rounds that arrive while
+``enable`` is 0 are ignored and not counted.
 DEM writes are carried out only while ``enable`` is 0 and no window is
 in progress (``busy`` in the status word is 0), and are ignored
 otherwise, so that software must wait for ``busy`` to fall after
@@ -410,8 +412,10 @@ four partitions (empty window buffer, ``CTRL`` at its reset value) and
 the core half of the bridge. Rounds, corrections and credits in flight
 are lost, and corrections not yet sent are never sent. APB registers
 keep their values, except that a bridge access in flight ends with
-``apb_pslverr`` = 1 and the DEM enable copies are cleared. DEM memory
-contents survive but must be considered stale. All four partitions
+``apb_pslverr`` = 1 and the DEM enable copies are cleared. The class
+rows and data effects are held in registers that the reset clears, so
+software must write the DEM again after a core reset before it sets
+``CTRL.enable``. All four partitions
 leave reset in the same cycle.
 
 7.2 APB reset alone
