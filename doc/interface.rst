@@ -226,9 +226,11 @@ their access phase.
 
 A bridge access that finds the core domain in reset, or that is in
 flight when the core reset is asserted, completes with ``apb_pslverr``
-= 1 and is never carried out after the reset. A configuration write
-that had already reached the partitions before the reset keeps its
-effect. An APB reset during an access ends it without a response, and
+= 1 and is never carried out after the reset. An access whose
+acknowledge has left the core half before the reset, which is the case
+for a reset in the last 40 ns before the access completes, ends with
+``apb_pslverr`` = 0, and its effect is cleared by the reset like any
+other core state. An APB reset during an access ends it without a response, and
 the core half drops any result that arrives for it. A core reset of
 any legal length is seen by the APB half, because the core half holds
 a flag from the reset until the APB half has acknowledged it. The core

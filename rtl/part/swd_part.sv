@@ -234,7 +234,7 @@ module swd_part (
   logic [11:0]   max_window;
   logic [7:0]    turnaround_cycles;
   logic [7:0]    max_turnaround;
-  logic          release_seen;
+  logic [1:0]    release_seen;
   logic          turnaround_armed;
 
   // The count passes to a second counter at bp_done, because the next window
@@ -260,18 +260,18 @@ module swd_part (
     end
   end
 
-  // Turnaround counts only for a window loaded right after the last commit.
+  // Turnaround counts only for a window loaded within 2 cycles of the release.
   always_ff @(posedge core_clk) begin
     if (!rst_q) begin
       turnaround_cycles <= 8'd0;
-      release_seen      <= 1'b0;
+      release_seen      <= 2'b00;
       turnaround_armed  <= 1'b0;
       max_turnaround    <= 8'd0;
     end else begin
       turnaround_cycles <= last_post_write ? 8'd1 : turnaround_step(turnaround_cycles);
-      release_seen      <= commit_release;
+      release_seen      <= {release_seen[0], commit_release};
       if (load_take) begin
-        turnaround_armed <= release_seen;
+        turnaround_armed <= |release_seen;
       end else if (first_sign_read) begin
         turnaround_armed <= 1'b0;
       end
