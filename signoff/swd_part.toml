@@ -21,6 +21,27 @@ name = "shift"
 sdc  = ["constraints/swd_part_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# The top registers every partition port within 40% of the period of it,
+# so each side of the boundary gets 0.444 ns (constraints/swd_part.sdc).
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
 [[macro]]
