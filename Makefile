@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# Makefile  Build, hand-off and sign-off targets of AWASH-SWD
+# ---------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+THREADS ?= 8
+PYTHON  ?= python3
+
+export THREADS
+
+# ---------------------------------------------------------------------------
+# Tool rules and stage fragments
+# ---------------------------------------------------------------------------
+include tools/tools.mk
+include flow/part.mk
+include flow/top.mk
+include scripts/checks.mk
+
+.PHONY: help
+help:
+	@echo "make ci          what continuous integration runs"
+	@echo "make part        partition from RTL to GDS and timing views"
+	@echo "make top         assembled block from RTL to GDS"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC in $(BUILD)/handoff"
+	@echo "make signoff     every level from a clean checkout, then the sign-off command and own checks"
+	@echo "make cases       regenerate tests/cases from the reference model"
+
+# ---------------------------------------------------------------------------
+# Reference model and test vectors
+# ---------------------------------------------------------------------------
+.PHONY: cases model-test
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+SIGNOFF ?= signoff
+
+.PHONY: signoff signoff-part signoff-top
+signoff-part: final-part views-part
+	$(SIGNOFF) run signoff/swd_part.toml
+
+signoff-top: final-top signoff-part
+	$(SIGNOFF) run signoff/swd_top.toml
+
+signoff: signoff-top own-checks
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+.PHONY: ci ci-signoff ci-early
+ci-signoff:
+	$(SIGNOFF) run signoff/swd_part.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/swd_top.toml --only lock,design,bench
+
+ci-early: ci-part synth-top
+	$(SIGNOFF) run signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
+	$(SIGNOFF) run signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
+
+ci: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad
+
+# ---------------------------------------------------------------------------
+# Clean
+# ---------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/swd_part $(BUILD)/swd_top $(BUILD)/handoff

@@ -1,0 +1,89 @@
+{
+  "top": "swd_part",
+  "files": [
+    "rtl/common/swd_clock_gate.sv",
+    "rtl/common/swd_sram_dem.sv",
+    "rtl/common/swd_sram_rf.sv",
+    "rtl/common/swd_sram_ring.sv",
+    "rtl/part/swd_check_merge.sv",
+    "rtl/part/swd_bp_lane.sv",
+    "rtl/part/swd_bp_array.sv",
+    "rtl/part/swd_part_ctrl.sv",
+    "rtl/part/swd_engine.sv",
+    "rtl/part/swd_window.sv",
+    "rtl/part/swd_postproc.sv",
+    "rtl/part/swd_commit.sv",
+    "rtl/part/swd_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "swd_tb",
+    "files": [
+      "rtl/common/swd_sync2.sv",
+      "rtl/common/swd_reset_sync.sv",
+      "rtl/top/swd_phy_rx.sv",
+      "rtl/top/swd_framer.sv",
+      "rtl/top/swd_spine_station.sv",
+      "rtl/top/swd_merger.sv",
+      "rtl/top/swd_apb_regs.sv",
+      "rtl/top/swd_apb_bridge.sv",
+      "rtl/top/swd_top.sv",
+      "tb/swd_tb_pkg.sv",
+      "tb/link_phy_model.sv",
+      "tb/swd_tb_apb.sv",
+      "tb/swd_tb_east.sv",
+      "tb/swd_tb_protocol.sv",
+      "tb/swd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part_x0",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=zero",
+      "+test=gaps",
+      "+test=regs",
+      "+test=framer",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=credits"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/swd_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/part/settings.tcl",
+    "sdc": [
+      "constraints/swd_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
