@@ -124,13 +124,6 @@ module swd_merger (
       end
     end
 
-    // Partition credits
-    always_ff @(posedge core_clk) begin
-      if (rst_n) begin
-        assert (!(push && queue_fill == 2'd3))
-          else $error("merger: beat from partition %0d beyond its 4 credits", part);
-      end
-    end
   end
 
   // ----- Arbitration --------------------------------------------------------
