@@ -1,0 +1,26 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst  Table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+==============
+AWASH-SWD runs
+==============
+
+1 Runs
+======
+
+Each row is one run of the flow or of the sign-off command. Setup is at
+SS, hold at FF, both in ps from the flow's own report unless the row is a
+sign-off run. Overflow is global-route tiles over capacity, DRC the
+router's violations.
+
+==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
+Run                         Stage         WNS      TNS    Hold   Overflow  DRC  Cells       Record
+==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
+swd_part first real RTL     6_final       +0.2     0      +6.7   365       0    94,002      part_flow_1.rst
+swd_part committed RTL      3_place       -118     -6542  -6.2   --        --   87,995      part_flow_1.rst
+swd_part committed RTL      6_final       +61.9    0      +10.8  61        0    94,260      part_flow_1.rst
+swd_part sign-off           whole run     +78      0      +6     --        0    94,260      part_signoff_1.rst
+swd_top real partition      6_final       +134.1   0      +3.0   6         0    15,310      top_flow_1.rst
+swd_top sign-off            lock, bench   --       --     --     --        --   --          top_flow_1.rst
+==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
