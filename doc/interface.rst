@@ -151,13 +151,22 @@ index 0 it starts a new round, otherwise the framer waits for the next
 word with index 0. When the link is disabled, a partial round is
 dropped and counted in the same way.
 
-The round number on ``syn_round`` also advances for every dropped
-round, and for a round lost whole, which shows as a new round that
-starts with the parity of the last round started. Both are counted in
-``TOP_STATUS.frame_drops``. The partitions therefore see every gap in
-``syn_round``. The parity of the first round after the link is enabled
-is not compared. Words that arrive during a core
-reset are neither stored nor counted.
+A whole round that is lost shows as a new round that starts with the
+parity of the last round started. Dropped and lost rounds are both
+counted in ``TOP_STATUS.frame_drops``, which saturates at 255. The
+parity of the first round after the link is enabled is not compared, and
+two whole rounds lost in a row cannot be seen, because the word tag
+carries one parity bit. Words that arrive during a core reset are
+neither stored nor counted.
+
+The round number on ``syn_round`` is one more than that of the last
+round delivered, plus the number of rounds missed in between. A missed
+round is one that was dropped or lost whole, and a link disable after at
+least one delivered round counts as one missed round when nothing else
+was missed. The number added for missed rounds is at most 14, so a
+partition sees a gap in ``syn_round`` after every loss and every link
+disable, also after 16 or more lost rounds. The first round after reset
+is numbered 0.
 
 3.4 Latency
 -----------

@@ -47,6 +47,7 @@ ROUND_BITS = PARTITIONS * CHECKS
 ROUND_WORDS = 5
 WORD_MASK = (1 << 64) - 1
 ROUND_COUNT_MODULO = 16
+MISSED_MAX = 14
 
 
 def check_index(row, position):
@@ -713,7 +714,9 @@ class Top:
     def __init__(self):
         self.partitions = [Partition() for _ in range(PARTITIONS)]
         self.records = [[] for _ in range(PARTITIONS)]
-        self.round_number = 0
+        self.next_number = 0
+        self.missed = 0
+        self.delivered_any = False
         self.rounds_delivered = 0
         self.frame_drops = 0
         self.expected_index = 0
@@ -728,19 +731,30 @@ class Top:
     # The parity of a new round is compared with that of the last round
     # started, delivered or dropped, so that a dropped partial round is
     # not counted a second time as a round lost whole.
+    def miss_round(self):
+        self.frame_drops = min(self.frame_drops + 1, COUNTER_MAX)
+        self.missed = min(self.missed + 1, MISSED_MAX)
+
+    def disable_link(self):
+        if self.expected_index > 0:
+            self.miss_round()
+            self.expected_index = 0
+        if self.delivered_any:
+            self.missed = max(self.missed, 1)
+        self.parity = None
+
     def receive_word(self, tag, data):
         index = tag & 0x7
         parity = (tag >> 3) & 1
         if self.expected_index > 0 and (index != self.expected_index
                                         or parity != self.parity):
-            self.frame_drops = min(self.frame_drops + 1, COUNTER_MAX)
-            self.round_number += 1
+            self.miss_round()
             self.expected_index = 0
         if self.expected_index == 0:
             if index != 0:
                 return
             if parity == self.parity:
-                self.round_number += 1
+                self.miss_round()
             self.parity = parity
             self.round_value = 0
         if index == ROUND_WORDS - 1:
@@ -749,8 +763,10 @@ class Top:
         self.expected_index = index + 1
         if self.expected_index == ROUND_WORDS:
             self.expected_index = 0
-            number = self.round_number % ROUND_COUNT_MODULO
-            self.round_number += 1
+            number = (self.next_number + self.missed) % ROUND_COUNT_MODULO
+            self.next_number = number + 1
+            self.missed = 0
+            self.delivered_any = True
             self.rounds_delivered += 1
             self.deliver_round(self.round_value, number)
 

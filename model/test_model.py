@@ -354,7 +354,7 @@ def test_framer():
             0x0, 0x1, 0x2, 0x3, 0x4)
     for tag in tags:
         top.receive_word(tag, tag)
-    check("framer drops", top.frame_drops, 2)
+    check("framer drops", top.frame_drops, 3)
     check("framer rounds", top.rounds_delivered, 4)
     check("framer numbers", [number for _, number in delivered], [1, 3, 5, 6])
     expected = 0
@@ -369,6 +369,37 @@ def test_framer():
         for index in range(model.ROUND_WORDS):
             top.receive_word((round_number & 1) << 3 | index, 0)
     check("framer wrap", [number for _, number in delivered][14:], [14, 15, 0, 1])
+
+
+# Sixteen dropped rounds still leave a gap, and so does a link disable
+# between rounds.  Before any delivered round a disable changes nothing.
+def test_framer_gaps():
+    top = model.Top()
+    delivered = []
+    top.deliver_round = lambda value, number: delivered.append(number)
+
+    def send_round(parity, indices=range(model.ROUND_WORDS)):
+        for index in indices:
+            top.receive_word(parity << 3 | index, 0)
+
+    top.disable_link()
+    send_round(0)
+    check("framer first number", delivered, [0])
+    for count in range(16):
+        send_round(count & 1 ^ 1, (0, 1, 3))
+    send_round(1)
+    check("framer drops sixteen", top.frame_drops, 16)
+    check("framer sixteen gap", delivered, [0, 15])
+    send_round(0)
+    top.disable_link()
+    send_round(0)
+    check("framer disable gap", delivered, [0, 15, 0, 2])
+    check("framer disable not counted", top.frame_drops, 16)
+    send_round(1, (0, 1))
+    top.disable_link()
+    send_round(0)
+    check("framer partial at disable", delivered, [0, 15, 0, 2, 4])
+    check("framer partial counted", top.frame_drops, 17)
 
 
 # ---------------------------------------------------------------------------
@@ -421,6 +452,7 @@ def main():
     test_ctrl()
     test_record_pack()
     test_framer()
+    test_framer_gaps()
     test_round_gap()
     test_round_drop()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

@@ -121,10 +121,11 @@ module swd_framer (
   );
 
   logic [3:0] round_number;
+  logic [3:0] missed;
 
   always_ff @(posedge round_clk) begin
     syn_data  <= {word_data[31:0], held_word[3], held_word[2], held_word[1], held_word[0]};
-    syn_round <= round_number;
+    syn_round <= round_number + missed;
   end
 
   always_ff @(posedge core_clk) begin
@@ -145,24 +146,56 @@ module swd_framer (
     end
   end
 
-  // Round number, advanced over dropped and lost rounds
-  logic [1:0] rounds_passed;
+  // Round number
+  // After a loss or a link disable the number skips by the rounds missed,
+  // at least one and at most 14, so that no gap ever reads as consecutive.
+  logic [1:0] rounds_missed;
+  logic       delivered_any;
+  logic [4:0] missed_sum;
+  logic [3:0] missed_next;
 
-  assign rounds_passed = 2'(round_done) + 2'(round_drop) + 2'(round_lost);
+  assign rounds_missed = 2'(round_drop) + 2'(round_lost);
+  assign missed_sum    = {1'b0, missed} + 5'(rounds_missed);
+
+  always_comb begin
+    if (missed_sum > 5'd14) begin
+      missed_next = 4'd14;
+    end else if (!link_enable && delivered_any && missed_sum == 5'd0) begin
+      missed_next = 4'd1;
+    end else begin
+      missed_next = missed_sum[3:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      delivered_any <= 1'b0;
+    end else if (round_done) begin
+      delivered_any <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      missed <= '0;
+    end else if (round_done) begin
+      missed <= '0;
+    end else begin
+      missed <= missed_next;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       round_number <= '0;
-    end else begin
-      round_number <= round_number + 4'(rounds_passed);
+    end else if (round_done) begin
+      round_number <= round_number + missed + 4'd1;
     end
   end
 
   // Saturating drop count
-  logic [1:0] rounds_missed;
   logic [8:0] drops_sum;
 
-  assign rounds_missed = 2'(round_drop) + 2'(round_lost);
   assign drops_sum     = {1'b0, frame_drops} + 9'(rounds_missed);
 
   always_ff @(posedge core_clk) begin
