@@ -40,6 +40,23 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: part top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/swd_top $(HANDOFF)/swd_part
+	cp $(TOP_DIR)/7_eco.gds $(TOP_DIR)/views/swd_top.lef $(TOP_DIR)/views/swd_top_*.lib \
+	    $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(HANDOFF)/swd_top/
+	cp constraints/swd_top.sdc constraints/swd_top_func.sdc constraints/swd_top_shift.sdc $(HANDOFF)/swd_top/
+	cp $(PART_DIR)/6_final.gds $(PART_DIR)/views/swd_part.lef $(PART_DIR)/views/swd_part_*.lib \
+	    $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef $(HANDOFF)/swd_part/
+	cp constraints/swd_part.sdc constraints/swd_part_func.sdc constraints/swd_part_shift.sdc $(HANDOFF)/swd_part/
+	cd $(HANDOFF) && sha256sum */* > manifest.sha256
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 SIGNOFF ?= signoff

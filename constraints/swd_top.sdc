@@ -41,7 +41,9 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------------------
 # Port environment
 # ---------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists writing_views] || !$writing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------------------

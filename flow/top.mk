@@ -49,9 +49,9 @@ define top_run
 	fi
 endef
 
-.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top gds-top image-top
+.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top eco-top gds-top image-top views-top
 
-top: gds-top
+top: gds-top views-top
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -87,6 +87,18 @@ final-top: route-top
 	$(call top_run,final,$(TOP_BASE) $(TOP_DIR)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/bumps.tcl, \
 	    $(TOP_ENV) $(TOP_LAYOUT) $(TOP_FLOW)/final.tcl)
 
+# Hold repair on the extracted parasitics of the routed design
+eco-top: final-top
+	$(call top_run,eco,$(TOP_BASE) $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_FLOW)/eco.tcl, \
+	    $(TOP_ENV) $(TOP_LAYOUT) $(TOP_FLOW)/eco.tcl)
+
+# One session a corner, so that each view has its own corner's delays
+views-top: eco-top
+	$(call top_run,views,$(TOP_BASE) $(TOP_DIR)/7_eco.odb $(TOP_DIR)/7_eco.spef $(TOP_FLOW)/views.tcl, \
+	    for corner in slow typical fast; do \
+	        $(TOP_ENV) VIEW_CORNER=$$corner $(TOP_LAYOUT) $(TOP_FLOW)/views.tcl || exit 1; \
+	    done)
+
 # ---------------------------------------------------------------------------
 # GDS and picture
 # ---------------------------------------------------------------------------
@@ -101,16 +113,16 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-gds-top: final-top
-	$(call top_run,gds,$(TOP_DIR)/6_final.def $(TOP_COMMON)/stream_out.py $(TOP_LAYOUTS), \
-	    klayout -zz -rd design=swd_top -rd def_file=$(abspath $(TOP_DIR)/6_final.def) \
+gds-top: eco-top
+	$(call top_run,gds,$(TOP_DIR)/7_eco.def $(TOP_COMMON)/stream_out.py $(TOP_LAYOUTS), \
+	    klayout -zz -rd design=swd_top -rd def_file=$(abspath $(TOP_DIR)/7_eco.def) \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs=$(subst $(space),$(comma),$(abspath $(TOP_LEFS))) \
 	    -rd layouts=$(subst $(space),$(comma),$(abspath $(TOP_LAYOUTS))) \
 	    -rd empty=$(subst $(space),$(comma),$(strip $(TOP_NO_LAYOUT))) \
-	    -rd out=$(abspath $(TOP_DIR)/6_final.gds) -r $(TOP_COMMON)/stream_out.py)
+	    -rd out=$(abspath $(TOP_DIR)/7_eco.gds) -r $(TOP_COMMON)/stream_out.py)
 
-image-top: final-top
-	$(call top_run,image,$(TOP_DIR)/6_final.def $(TOP_FLOW)/image.tcl, \
-	    DEF_FILE=$(TOP_DIR)/6_final.def IMAGE=$(TOP_DIR)/swd_top.png LEFS="$(strip $(TOP_LEFS))" \
+image-top: eco-top
+	$(call top_run,image,$(TOP_DIR)/7_eco.def $(TOP_FLOW)/image.tcl, \
+	    DEF_FILE=$(TOP_DIR)/7_eco.def IMAGE=$(TOP_DIR)/swd_top.png LEFS="$(strip $(TOP_LEFS))" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl)

@@ -15,15 +15,15 @@ KIT    ?= $(FLOW_HOME)/platforms/asap7
 # clock tree, so the top is checked on its clock tree database.
 PART_PLACED_DEF    ?= $(BUILD)/swd_part/3_place.def
 TOP_PLACED_DEF     ?= $(BUILD)/swd_top/4_cts.def
-TOP_FINAL_DEF      ?= $(BUILD)/swd_top/6_final.def
+TOP_FINAL_DEF      ?= $(BUILD)/swd_top/7_eco.def
 PART_SYNTH_NETLIST ?= $(BUILD)/swd_part/synth/swd_part.v
 TOP_SYNTH_NETLIST  ?= $(BUILD)/swd_top/synth/swd_top.v
 PART_NETLIST       ?= $(BUILD)/swd_part/6_final.v
-TOP_NETLIST        ?= $(BUILD)/swd_top/6_final.v
+TOP_NETLIST        ?= $(BUILD)/swd_top/7_eco.v
 PART_SPEF          ?= $(BUILD)/swd_part/6_final.spef
-TOP_SPEF           ?= $(BUILD)/swd_top/6_final.spef
+TOP_SPEF           ?= $(BUILD)/swd_top/7_eco.spef
 IR_FOLDER          ?= $(BUILD)/signoff/swd_top/ir
-TOP_DESIGN         ?= designs/swd_top.json
+TOP_DESIGN         ?= design.json
 
 export PART_NETLIST TOP_NETLIST PART_SPEF TOP_SPEF
 
@@ -120,7 +120,7 @@ scan-shift-part: $(CELL_MODELS) final-part
 	    $(CELL_MODELS) $(SRAM_MODELS) $(PART_NETLIST) tests/scan/scan_shift_tb.sv
 	$(call logged,$(call simulate_netlist,$(CHECKS)/scan_part/files.f,scan_shift_tb,),$(CHECKS)/scan_part/sim.log,SCAN SHIFT PASS)
 
-scan-shift-top: $(CELL_MODELS) final-part final-top
+scan-shift-top: $(CELL_MODELS) final-part eco-top
 	mkdir -p $(CHECKS)/scan_top
 	$(PYTHON) scripts/scan_chains.py --netlist $(TOP_NETLIST) --top swd_top --lef $(KIT_LEFS) $(SRAM_LEFS) \
 	    $(PHY_LEF) $(PART_LEF) --block swd_part=$(PART_NETLIST) --chains 36 --svh $(CHECKS)/scan_top/chains.svh
@@ -165,13 +165,13 @@ phy-ir:
 # ---------------------------------------------------------------------------
 # SLVT share over the block, each partition counted four times
 # ---------------------------------------------------------------------------
-slvt: final-part final-top
+slvt: final-part eco-top
 	$(PYTHON) scripts/slvt_share.py $(PART_NETLIST):4 $(TOP_NETLIST) --limit $(SLVT_LIMIT)
 
 # ---------------------------------------------------------------------------
 # Flat timing of both levels with extracted parasitics
 # ---------------------------------------------------------------------------
-flat-timing: final-part final-top
+flat-timing: final-part eco-top
 	mkdir -p $(CHECKS)/flat
 	status=0; \
 	for mode in func shift; do \

@@ -1,14 +1,14 @@
 # ---------------------------------------------------------------------------
 # swd_top.toml  Sign-off configuration of the assembled block
 # ---------------------------------------------------------------------------
-include  = "signoff/swd_top.limits.toml"
+include  = ["signoff/swd_top.limits.toml", "signoff/swd_top_power.toml"]
 design   = "design.json"
 patience = 3
 
 [files]
 synth = "build/swd_top/synth/swd_top.v"
-def   = "build/swd_top/6_final.def"
-gds   = "build/swd_top/6_final.gds"
+def   = "build/swd_top/7_eco.def"
+gds   = "build/swd_top/7_eco.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -56,3 +56,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after floorplan and placement"
+
+# ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+# The bump map of the floorplan gives the feed points on M9. The flow writes
+# them, and the committed copy is included above.
+[[rebuilt]]
+committed = "signoff/swd_top_power.toml"
+built     = "build/swd_top/power_sources.toml"

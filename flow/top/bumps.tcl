@@ -74,6 +74,8 @@ foreach site $sites {
 }
 
 set channel [open $results/power_sources.toml w]
+puts $channel "# swd_top_power.toml  Bump feed points of the top's supplies"
+puts $channel "# Written by flow/top/bumps.tcl from the bump map; committed as a copy."
 puts $channel "\[power\]"
 foreach net {VDD VSS} {
     set points [lmap point [dict get $sources $net] {format {["M9", %.3f, %.3f]} {*}$point}]

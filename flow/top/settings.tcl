@@ -27,6 +27,7 @@ if {[info exists ::env(FLOW_PHY_VIEWS)]} {
 set macro_lefs       [list $part_views/swd_part.lef $phy_views/link_phy.lef]
 set macro_libs [dict create \
     slow    [list $part_views/swd_part_ss.lib $phy_views/link_phy_ss.lib] \
+    typical [list $part_views/swd_part_tt.lib $phy_views/link_phy_tt.lib] \
     fast    [list $part_views/swd_part_ff.lib $phy_views/link_phy_ff.lib]]
 
 proc lef_size {file master} {
@@ -195,6 +196,10 @@ set cts_max_sink_slew 60
 set setup_margin      10
 set hold_margin       -0.5
 set route_hold_margin -0.5
+
+# The routed design is repaired once more on its extracted parasitics, with
+# a margin for the few ps that sign-off and the flow differ by.
+set eco_hold_margin   4
 set max_slvt_share    0.28
 
 # ---------------------------------------------------------------------------
