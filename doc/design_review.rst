@@ -86,3 +86,34 @@ N11    Waiting for both beats costs a cycle of the 4-cycle latency          low 
 N12    A tight die leaves a 17 um spine with 98% track use at the channel   low       die and spine sized from the crossing count in the          top global route (run records)
                                                                                        floorplan settings
 =====  ===================================================================  ========  ==========================================================  ============================================================
+
+3 Second review of the plan
+===========================
+
+A further reading of the plan and the requirements gave six cases. Each
+row below states whether the case held for the design, what was changed
+and which test shows it.
+
+=====  ===================================================================  ========  ==========================================================  ============================================================
+Item   Failing case                                                          Severity  Fix                                                         Covered by
+=====  ===================================================================  ========  ==========================================================  ============================================================
+C1     A column retired at the window move leaves its edge sign and its     high      fixed as N1: ``par`` takes the boundary XOR the crossing     model ``test_crossing_fault`` (a moved check equals one
+       minimum in the kept checks, so they send inverted messages                      signs, and a minimum whose sender retired restarts; a         that never had the retired edge) and ``test_move_rule``;
+                                                                                       retired sender's ``min2`` remains, as in C2                  bench records against the model
+C2     Two minima with one index keep a stale ``min2`` once its sender's    medium    none: still open and listed, as N8                           model ``test_stale_minimum``, a listed miss that fails on
+       message grows, so messages stay too weak                                                                                                     the design as it stands
+C3     The check-state array and its read network alone exceed the          high      none: still open and listed, as N2 (size target missed)      partition synthesis and placement counts (run records)
+       partition's cell budget at 12 lanes
+C4     After a link disable between rounds, or 16 lost rounds, the next     high      fixed: the round number skips by the rounds missed, at       bench ``link_gap``; model ``test_framer_gaps``
+       round number reads as consecutive and a window joins unrelated                  least one after a link disable and at most 14
+       rounds
+C5     Post-processing that cannot resolve a cluster has no end, so the     high      already handled: post-processing takes 2 cycles, and a       bench ``unresolved``
+       partition stops committing                                                      defect left without a partner counts as pushed
+C6     A ``PHY_CFG`` write that disables the link is refused while it is     medium    already handled: a write that only clears bit 0 is          bench ``regs``
+       enabled, so only an APB reset can stop the link                                 accepted while the link is enabled
+=====  ===================================================================  ========  ==========================================================  ============================================================
+
+Two weaknesses remain beside C2 and C3. Two whole rounds lost in a row
+are not seen by the framer, because the word tag carries one parity bit,
+so such a loss joins rounds in a window. The minima that a retired
+column sent as ``min2`` stay in the kept checks after the move (C1).

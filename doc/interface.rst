@@ -67,6 +67,11 @@ Scan chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains
 ``scan_out`` is driven low. Scan flip-flops have only an inverted output,
 so a chain may invert the shifted data.
 
+While ``scan_en`` is 1, the functional outputs (``east_*`` and the
+status registers among them) show chain contents, and only the PHY's
+``cfg`` pins are held. After a shift, ``core_rst_n`` and ``apb_presetn``
+must both be applied before the block is used again.
+
 2.3 Partition ports
 -------------------
 

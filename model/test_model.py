@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 import swd_model as model
 
-results = {"passed": 0, "failed": 0}
+results = {"passed": 0, "failed": 0, "known": 0}
 
 
 def check(name, got, expected):
@@ -21,6 +21,17 @@ def check(name, got, expected):
         return
     results["failed"] += 1
     print("FAIL %s: got %r, expected %r" % (name, got, expected))
+
+
+# A listed miss of the design: it must keep failing until the design is
+# fixed, and is then moved to check().
+def known_miss(name, got, expected):
+    if got == expected:
+        results["failed"] += 1
+        print("FAIL %s: a listed miss now passes, move it to check()" % name)
+        return
+    results["known"] += 1
+    print("KNOWN MISS %s: got %r, expected %r" % (name, got, expected))
 
 
 def loaded_partition(words, ctrl):
@@ -257,6 +268,32 @@ def test_move_rule():
         check("move check %d" % check_position, partition.state(check_position), expected)
 
 
+# Senders A, B and C reach one check with magnitudes 2, 3 and 9.  B rises
+# to 8 and then A to 10, so the true least magnitude that C should receive
+# is 8.  The state keeps the sender of min1 only, so the stale 3 remains.
+def test_stale_minimum():
+    partition = model.Partition()
+    state = 0
+    senders = {"A": 0x01, "B": 0x02, "C": 0x03}
+
+    def update(sender, magnitude):
+        partition.check_update([model.EdgeUpdate(
+            state=state, number=senders[sender] & 0x7, tag=senders[sender],
+            fresh=False, old_sign=0, new_sign=0, magnitude=magnitude, hard=0)])
+
+    partition.min1[state] = model.MESSAGE_MAX
+    partition.min2[state] = model.MESSAGE_MAX
+    partition.idx[state] = model.NO_SENDER
+    for sender, magnitude in (("A", 2), ("B", 3), ("C", 9)):
+        update(sender, magnitude)
+    check("stale minimum start", (partition.min1[state], partition.idx[state],
+                                  partition.min2[state]), (2, 0x01, 3))
+    update("B", 8)
+    update("A", 10)
+    to_c = partition.min1[state] if partition.idx[state] != senders["C"] else partition.min2[state]
+    known_miss("stale minimum sent to C", to_c, 8)
+
+
 # ---------------------------------------------------------------------------
 # Post-processing
 # ---------------------------------------------------------------------------
@@ -447,6 +484,7 @@ def main():
     test_delayed_update()
     test_crossing_fault()
     test_move_rule()
+    test_stale_minimum()
     test_post_process()
     test_class_decode()
     test_ctrl()
@@ -455,7 +493,7 @@ def main():
     test_framer_gaps()
     test_round_gap()
     test_round_drop()
-    print("%d passed, %d failed" % (results["passed"], results["failed"]))
+    print("%d passed, %d failed, %d listed misses" % (results["passed"], results["failed"], results["known"]))
     return 1 if results["failed"] else 0
 
 

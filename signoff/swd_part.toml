@@ -64,3 +64,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after floorplan and placement"
+
+# ---------------------------------------------------------------------------
+# Registers moved by synthesis
+# ---------------------------------------------------------------------------
+# Synthesis moves the lane array's posterior stage back onto the message
+# registers (696 bits on each side have no partner by name), so the array's
+# next states are judged by the random runs. The equivalence check of the
+# placed netlist against the RTL proves the array as a whole.
+[[retimed]]
+registers = ["u_engine.u_array.*"]
+reason    = "synthesis moves the lane array's posterior registers onto its message stage"
