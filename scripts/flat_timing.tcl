@@ -45,6 +45,8 @@ foreach partition {u_part_x0 u_part_x1 u_part_z0 u_part_z1} {
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
 read_sdc constraints/swd_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
