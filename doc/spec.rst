@@ -444,6 +444,28 @@ the channel between the north partitions. The partitions route on M1 to
 M6, with supply pins on M6, and the top routes on M1 to M7 with its
 power mesh on M8 and M9.
 
+The outline follows from a partition utilization of 52%. Synthesis of
+the partition gives 10,830 um2 of cells beside 5,208 um2 of macros
+(2 x 702.2 + 8 x 280.9 + 1,556.1 um2). The scan swap adds 0.073 um2 to
+each of about 12,400 flip-flops, so 16,940 um2 of cells and macros at
+52.5% need a core of 32,260 um2. At the planned aspect of 1 : 1.045
+this is 175.7 x 183.6 um, in whole sites (0.054 um) and rows (0.270 um).
+The die then takes its width and height from the columns and rows of
+the floorplan, as the table below shows.
+
+=====================  ==========================================  ===========
+Dimension              Parts                                       Size (um)
+=====================  ==========================================  ===========
+Partition              core at 52.5% utilization                   175.7 x 183.6
+PHY column             8 gap, 60 PHY, 8 halo, 8 strip              84.0
+Die width              PHY column, 2 partitions, 12 um channel     447.4
+Die height             2 partitions, 24 um spine                   391.2
+=====================  ==========================================  ===========
+
+The die's aspect is therefore 1.14 : 1, against the planned 1.2 : 1,
+because the partition is about 3.5 times the planned cell count and its
+own outline is close to square.
+
 10 Size
 =======
 

@@ -51,7 +51,7 @@ lassign [lef_size [lindex $macro_lefs 1] $phy_master] phy_width phy_height
 # PHY column holds the 8 um gap to the west edge, the PHY (60 um), its 8 um
 # halo and an 8 um strip in front of the partitions, 84 um in all. Rows from
 # south to north: the south partitions, the spine and the north partitions.
-# With 132 x 138 um partitions the die is 360 x 300.5 um (1.2 : 1).
+# With 175.7 x 183.6 um partitions the die is 447.4 x 391.2 um (1.14 : 1).
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
 }
