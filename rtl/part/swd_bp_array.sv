@@ -1141,12 +1141,21 @@ module swd_bp_array #(
     end
   end
 
-  // A cycle's two words lie in two banks, within the 126 words of the ring
+  // A cycle's two words lie in two banks, within the 126 words of the ring.
+  // Checked from the first reset on, since a random start can hold any state.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_comb begin
-    if (rst_n && issue_valid) begin
+    if (reset_seen && rst_n && issue_valid) begin
       assert (issue_bank != 2'(issue_bank + 2'd1) && issue_address0 <= 7'd125 && issue_address1 <= 7'd125);
     end
-    if (rst_n && s4_valid) begin
+    if (reset_seen && rst_n && s4_valid) begin
       assert ($countones(column_write_enable) == 2 && s4_address0 <= 7'd125 && s4_address1 <= 7'd125);
     end
   end

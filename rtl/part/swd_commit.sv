@@ -467,8 +467,13 @@ module swd_commit (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Checked from the first reset on, since a random start can hold any state
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(bp_done && commit_active));
     end
   end

@@ -207,8 +207,13 @@ module swd_window (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Checked from the first reset on, since a random start can hold any state
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n && load_take) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && load_take) begin
       assert (!load_first || !read_half);
       assert (rounds_held >= taken);
     end
