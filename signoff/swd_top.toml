@@ -65,3 +65,40 @@ reason = "scan flip-flops are swapped in and chains stitched after floorplan and
 [[rebuilt]]
 committed = "signoff/swd_top_power.toml"
 built     = "build/swd_top/power_sources.toml"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_apb_sync.first_stage", "u_core_reset_sync.first_stage"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_reset_sync.first_stage"]
+reason = "the APB reset is asserted asynchronously and released through a synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.reset_n"]
+reason = "the bridge's core half is also reset by the APB reset, through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.acknowledge_toggle", "u_apb_bridge.echo", "u_apb_bridge.request_toggle",
+          "u_apb_bridge.reset_flag", "u_apb_regs.phy_cfg_q[0]", "u_phy.status"]
+reason = "bridge handshake toggles, reset flag and its echo, the link enable and the PHY status pins"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_select", "u_apb_bridge.held_basis", "u_apb_bridge.held_write",
+          "u_apb_regs.dem_addr", "u_apb_regs.dem_data_hi", "u_apb_regs.dem_data_lo"]
+reason = "request fields are held from the request toggle until its acknowledge, and the core half takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "the response is held from the acknowledge toggle on, and the APB half takes it on the synchronized toggle"
