@@ -113,6 +113,14 @@ C6     A ``PHY_CFG`` write that disables the link is refused while it is    medi
        enabled, so only an APB reset can stop the link                                accepted while the link is enabled
 =====  ===================================================================  ========  ==========================================================  ============================================================
 
+For C2, rebuilding the minima from empty in every iteration was built and
+run: a second set of minima and index for each check (about 6,900
+flip-flops a partition), read by the messages only once an iteration has
+ended, while the signs stay updated in place. It removed the stale value,
+but the model's single-fault test then miscorrected a data fault of round
+1 that the current rule corrects, so the current rule was kept and C2
+stays open.
+
 Two weaknesses remain beside C2 and C3. Two whole rounds lost in a row
 are not seen by the framer, because the word tag carries one parity bit,
 so such a loss joins rounds in a window. The minima that a retired

@@ -59,12 +59,12 @@ The block's power grid ends in M9 straps. The die must land a bump on
 each strap crossing as listed below, because the block's IR analysis
 assumes these feed points.
 
-=======================  ===========================  =====================
-Region                   Pitch for each rail          Landing on M9
-=======================  ===========================  =====================
+=======================  ==============================  =====================
+Region                   Pitch for each rail             Landing on M9
+=======================  ==============================  =====================
 Block                    40 um, VDD and VSS interleaved  16 um
 PHY and its halo         20 um                           16 um
-=======================  ===========================  =====================
+=======================  ==============================  =====================
 
 The IR-drop limit of 3% for each rail is shared as 2% at the top level
 and 1% inside a partition. The PHY's supply pins must see at most 2%

@@ -132,14 +132,14 @@ enabled may have either parity.
 
 The round bits are split as follows.
 
-=============  ============  ============
-Round bits     Partition     Basis
-=============  ============  ============
-71 to 0        ``u_part_x0``   X, module 0
-143 to 72      ``u_part_x1``   X, module 1
-215 to 144     ``u_part_z0``   Z, module 0
-287 to 216     ``u_part_z1``   Z, module 1
-=============  ============  ============
+=============  =============  ============
+Round bits     Partition      Basis
+=============  =============  ============
+71 to 0        ``u_part_x0``  X, module 0
+143 to 72      ``u_part_x1``  X, module 1
+215 to 144     ``u_part_z0``  Z, module 0
+287 to 216     ``u_part_z1``  Z, module 1
+=============  =============  ============
 
 3.3 Framer rules
 ----------------
@@ -192,13 +192,13 @@ commit record of section 6.2 and beat 1 holds bits 255 to 128. Both
 beats of a correction leave on consecutive cycles. ``east_tag`` is
 coded as follows.
 
-=============  =========================================================
+=============  ====================================================================================
 Bits           Meaning
-=============  =========================================================
+=============  ====================================================================================
 ``[1:0]``      source partition: 0 ``u_part_x0``, 1 ``u_part_x1``, 2 ``u_part_z0``, 3 ``u_part_z1``
 ``[2]``        beat number, 0 or 1
 ``[3]``        0
-=============  =========================================================
+=============  ====================================================================================
 
 4.2 Credits
 -----------
@@ -261,9 +261,9 @@ of 4 is unmapped.
 
 The register map is listed below.
 
-=========  ==================  ====  ======  ==============================================
+=========  ==================  ====  ======  ======================================================
 Address    Name                Type  Domain  Function
-=========  ==================  ====  ======  ==============================================
+=========  ==================  ====  ======  ======================================================
 ``0x000``  ``ID``              RO    apb     ``0x5357_4401``
 ``0x004``  ``PHY_CFG``         RW    apb     PHY configuration pins ``cfg[15:0]``
 ``0x008``  ``PHY_STATUS``      RO    apb     PHY status pins after synchronizers ``[7:0]``
@@ -274,7 +274,7 @@ Address    Name                Type  Domain  Function
 ``0x020``  ``TOP_STATUS``      RO    core    framer and merger status
 ``0x040``  ``PART_STS_LO``     RO    core    status bits 31 to 0 of partition ``(addr - 0x40) / 8``
 ``0x044``  ``PART_STS_HI``     RO    core    status bits 63 to 32, same partition
-=========  ==================  ====  ======  ==============================================
+=========  ==================  ====  ======  ======================================================
 
 ``PART_STS_LO`` and ``PART_STS_HI`` repeat at ``0x048``, ``0x050`` and
 ``0x058`` (and ``0x04C``, ``0x054``, ``0x05C``) for partitions 1 to 3.
@@ -326,14 +326,14 @@ Bits       Field                 Meaning
 
 ``cfg_addr`` selects one of the words below.
 
-=====================  ============================================================
+=====================  ======================================================================
 ``cfg_addr``           Target
-=====================  ============================================================
+=====================  ======================================================================
 ``0x000`` - ``0x0FF``  prior memory word ``cfg_addr[7:0]`` (section 7.3 of the specification)
 ``0x100`` - ``0x1FF``  class memory word ``cfg_addr[7:0]`` (section 7.2 of the specification)
 ``0x200``              ``CTRL``
 ``0x201`` - ``0x3FF``  ignored
-=====================  ============================================================
+=====================  ======================================================================
 
 A DEM write while ``CTRL.enable`` or ``busy`` is 1 is ignored by the
 partition (section 6.4).
@@ -344,9 +344,9 @@ partition (section 6.4).
 Each window commit produces one 256-bit record, which is also kept in
 the commit ring. Its fields are listed below.
 
-=============  ================  =====================================================
+=============  ================  ========================================================
 Bits           Field             Meaning
-=============  ================  =====================================================
+=============  ================  ========================================================
 ``143:0``      ``frame``         correction of the 144 data qubits (1 = flip)
 ``159:144``    ``window``        window number since reset, from 0 (wraps)
 ``163:160``    ``iterations``    BP iterations run, 1 to the cap
@@ -357,7 +357,7 @@ Bits           Field             Meaning
 ``196:185``    ``low_count``     committed columns whose magnitude is below the threshold
 ``200:197``    ``first_round``   round number of the window's oldest round
 ``255:201``    --                0
-=============  ================  =====================================================
+=============  ================  ========================================================
 
 6.3 Status word
 ---------------
@@ -397,13 +397,13 @@ that rounds can be dropped in the window buffer.
 
 ``CTRL`` is write-only. Its fields are listed below.
 
-=========  ===============  =======  ========================================
+=========  ===============  =======  ==========================================
 Bits       Field            Reset    Meaning
-=========  ===============  =======  ========================================
+=========  ===============  =======  ==========================================
 ``0``      ``enable``       0        accept rounds and decode
 ``4:1``    ``iter_cap``     7        iteration cap (0 or above 7 reads as 7)
 ``10:5``   ``threshold``    4        low-confidence threshold for ``low_count``
-=========  ===============  =======  ========================================
+=========  ===============  =======  ==========================================
 
 A window takes ``iter_cap`` when it starts, so a ``CTRL`` write during a
 window applies from the next window. Rounds that arrive while

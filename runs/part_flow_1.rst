@@ -17,15 +17,15 @@ the synthesized area: 175.7 x 183.6 um (3254 sites by 680 rows) for
 The table below gives the committed RTL's run (make part, 8 threads,
 about 4.5 minutes from synthesis to timing views).
 
-===============  ========  ========  =========  ======  ======
-Stage            WNS (ps)  TNS (ps)  Hold (ps)  Cells   SLVT
-===============  ========  ========  =========  ======  ======
-3_place          -118.0    -6,542    -6.2       87,995  21.2 %
-4_cts            +7.0      0         +10.0      92,736  9.9 %
-5_1 global route -21.9     -3,827    -1.4       92,736  9.9 %
-5_route          +62.1     0         +10.7      94,260  26.7 %
-6_final          +61.9     0         +10.8      94,260  26.7 %
-===============  ========  ========  =========  ======  ======
+======================  ========  ========  =========  ======  ======
+Stage                   WNS (ps)  TNS (ps)  Hold (ps)  Cells   SLVT
+======================  ========  ========  =========  ======  ======
+3_place                 -118.0    -6,542    -6.2       87,995  21.2 %
+4_cts                   +7.0      0         +10.0      92,736  9.9 %
+5_1 global route -21.9            -3,827    -1.4       92,736  9.9 %
+5_route                 +62.1     0         +10.7      94,260  26.7 %
+6_final                 +61.9     0         +10.8      94,260  26.7 %
+======================  ========  ========  =========  ======  ======
 
 Two changes decided the result. Chains stitched by location after
 global placement and ordered by clock leaf after the tree cut the hold
