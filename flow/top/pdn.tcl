@@ -38,13 +38,7 @@ add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -pitch $pdn_m8_phy_pitc
     -offset $band_offset -number_of_straps $band_sets
 add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -pitch $pdn_m8_pitch -offset $north_offset
 
-# M9 straps over the PHY column are wider and come first, the rest follow
-# from the end of the column at the same pitch.
-set phy_sets [expr {int(ceil(($phy_offset + $phy_width + $phy_halo) / $pdn_m9_pitch))}]
-add_pdn_stripe -grid core -layer M9 -width $pdn_m9_phy_width -pitch $pdn_m9_pitch \
-    -offset $pdn_m9_offset -number_of_straps $phy_sets
-add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -pitch $pdn_m9_pitch \
-    -offset [expr {$pdn_m9_offset + $phy_sets * $pdn_m9_pitch}]
+add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -pitch $pdn_m9_pitch -offset $pdn_m9_offset
 
 # ---------------------------------------------------------------------------
 # Vias

@@ -116,7 +116,8 @@ set pin_groups [list \
 # M6. M7 straps join them and the partitions' M6 pins to the M8 and M9
 # mesh. The mesh follows the bumps: a bump of each rail every 40 um, VDD and
 # VSS interleaved, each on 16 um of an M9 strap of its net. Over the PHY and
-# its halo the bumps come every 20 um, and the M9 straps there are wider.
+# its halo the bumps come every 20 um. M9 is at most 2 um wide (M9.W.5), so
+# its straps are all at that width.
 set pdn_pin_layer    M9
 set pdn_rail_width   0.018
 set pdn_m5_width     0.120
@@ -134,10 +135,9 @@ set pdn_m8_width     2.000
 set pdn_m8_pitch     10.00
 set pdn_m8_offset    1.000
 set pdn_m8_phy_pitch 6.000
-set pdn_m9_width     3.200
+set pdn_m9_width     2.000
 set pdn_m9_pitch     20.00
 set pdn_m9_offset    8.000
-set pdn_m9_phy_width 6.400
 
 set bump_pitch       40.0
 set bump_phy_pitch   20.0
