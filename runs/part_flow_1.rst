@@ -22,7 +22,7 @@ Stage                   WNS (ps)  TNS (ps)  Hold (ps)  Cells   SLVT
 ======================  ========  ========  =========  ======  ======
 3_place                 -118.0    -6,542    -6.2       87,995  21.2 %
 4_cts                   +7.0      0         +10.0      92,736  9.9 %
-5_1 global route -21.9            -3,827    -1.4       92,736  9.9 %
+5_1 global route        -21.9     -3,827    -1.4       92,736  9.9 %
 5_route                 +62.1     0         +10.7      94,260  26.7 %
 6_final                 +61.9     0         +10.8      94,260  26.7 %
 ======================  ========  ========  =========  ======  ======
