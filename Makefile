@@ -75,8 +75,8 @@ signoff: signoff-top own-checks
 # ---------------------------------------------------------------------------
 .PHONY: ci ci-signoff ci-early
 ci-signoff:
-	$(SIGNOFF) run signoff/swd_part.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/swd_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/swd_part.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/swd_top.toml --only lock,design,bench,coverage
 
 ci-early: ci-part synth-top
 	$(SIGNOFF) run signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def

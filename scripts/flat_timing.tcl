@@ -59,13 +59,23 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/${mode}_${corner}_hold.rpt
 report_checks -unconstrained -path_delay max -group_path_count 1 > $reports/${mode}_${corner}_unconstrained.rpt
 
-# The timer returns seconds.
+# The timer returns seconds here, and path properties in the SDC unit (ps).
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_wns  [expr {[sta::worst_slack_cmd min] * 1e12}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set hold_tns  [expr {[sta::total_negative_slack_cmd min] * 1e12}]
 puts [format "FLAT %-5s %s  setup WNS %8.1f TNS %10.1f  hold WNS %8.1f TNS %10.1f ps" \
           $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Paths across the partition boundary, which the levels' own runs time
+# against port budgets only
+set boundary [get_pins -of_objects [get_cells {u_part_x0 u_part_x1 u_part_z0 u_part_z1}]]
+report_checks -path_delay max -through $boundary -group_path_count 5 -format full_clock_expanded > $reports/${mode}_${corner}_boundary_setup.rpt
+report_checks -path_delay min -through $boundary -group_path_count 5 -format full_clock_expanded > $reports/${mode}_${corner}_boundary_hold.rpt
+set boundary_setup [lindex [lsort -real [lmap path [find_timing_paths -path_delay max -through $boundary -group_path_count 1] {get_property $path slack}]] 0]
+set boundary_hold  [lindex [lsort -real [lmap path [find_timing_paths -path_delay min -through $boundary -group_path_count 1] {get_property $path slack}]] 0]
+puts [format "FLAT %-5s %s  boundary setup WNS %8.1f  hold WNS %8.1f ps" \
+          $mode $corner $boundary_setup $boundary_hold]
 
 if {$setup_wns < 0 || $hold_wns < 0} {
     puts "FLAT $mode $corner: FAIL"
