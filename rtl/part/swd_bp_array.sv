@@ -1142,7 +1142,10 @@ module swd_bp_array #(
   end
 
   // A cycle's two words lie in two banks, within the 126 words of the ring.
-  // Checked from the first reset on, since a random start can hold any state.
+  // The second word holds columns only in a cycle with two rows, so an
+  // unpaired last cycle of a full round may address word 126, which belongs
+  // to no round slot. Checked from the first reset on, since a random start
+  // can hold any state.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
@@ -1153,10 +1156,10 @@ module swd_bp_array #(
 
   always_comb begin
     if (reset_seen && rst_n && issue_valid) begin
-      assert (issue_bank != 2'(issue_bank + 2'd1) && issue_address0 <= 7'd125 && issue_address1 <= 7'd125);
+      assert (issue_address0 <= 7'd125 && (!issue_pair || issue_address1 <= 7'd125));
     end
     if (reset_seen && rst_n && s4_valid) begin
-      assert ($countones(column_write_enable) == 2 && s4_address0 <= 7'd125 && s4_address1 <= 7'd125);
+      assert ($countones(column_write_enable) == 2 && s4_address0 <= 7'd125);
     end
   end
 
