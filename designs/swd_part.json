@@ -61,7 +61,9 @@
       "+test=framer",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=credits"
+      "+test=credits",
+      "+test=unresolved",
+      "+test=link_gap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -105,6 +105,56 @@ def dem_words(classes=None, priors=None):
     return prior_words + class_words
 
 
+# The slowest legal class table: every class has an odd row count and the
+# rows add up to 126, so a round takes 69 BP cycles.  Row 11 of the code's
+# classes has no column, so faults there leave defects that no column
+# explains.  The twelfth class is data_right paired as paired_left is.
+def slowest_classes():
+    classes = fault_classes()
+    for fault_class in classes:
+        fault_class.rows = 11
+    classes.append(model.FaultClass(
+        rows=5,
+        edges=[model.FaultEdge(number, dr, a, b) for number, (dr, a, b) in enumerate(
+            [(0, 0, 3), (0, 6, 3), (0, 11, 0), (0, 5, 0), (0, 10, 0), (0, 4, 0)])],
+        effects=[model.DataEffect(1, 0, 0), model.DataEffect(1, 6, 0)]))
+    return classes
+
+
+def slowest_priors():
+    return [prior_llr(entry[2]) for entry in FAULT_CLASSES] + [prior_llr(1.0e-4)]
+
+
+# The same class table with rows of 12 written as 15, and shifts a below 4
+# of edges and data effects written as a + 12 and shifts b below 2 as
+# b + 6, which read back as the originals.
+def aliased_words(words):
+    words = list(words)
+    for class_number in range(model.MAX_CLASSES):
+        edge_address = model.MEMORY_WORDS + 2 * class_number
+        for edge in range(model.EDGES):
+            low = 9 * edge
+            if not (words[edge_address] >> (low + 8)) & 1:
+                continue
+            a = (words[edge_address] >> (low + 3)) & 0xF
+            b = (words[edge_address] >> low) & 0x7
+            if a < 4:
+                words[edge_address] += 12 << (low + 3)
+            if b < 2:
+                words[edge_address] += 6 << low
+        for effect in range(model.DATA_EFFECTS):
+            low = 9 * effect
+            if not (words[edge_address + 1] >> (low + 12)) & 1:
+                continue
+            if (words[edge_address + 1] >> (low + 7)) & 0xF < 4:
+                words[edge_address + 1] += 12 << (low + 7)
+            if (words[edge_address + 1] >> (low + 4)) & 0x7 < 2:
+                words[edge_address + 1] += 6 << (low + 4)
+        if words[edge_address + 1] & 0xF == model.ROWS:
+            words[edge_address + 1] |= 0xF
+    return words
+
+
 def ctrl_value(enable, iter_cap, threshold):
     return enable | (iter_cap << 1) | (threshold << 5)
 
@@ -134,10 +184,14 @@ def sample_partition(generator, rounds, scale):
     return detectors[:rounds], flips
 
 
-def phy_words(rounds_by_partition, first_parity, lost=()):
+# A round in relink is preceded by a link disable and enable, and repeats
+# the parity of the round before it, which the framer must not compare.
+def phy_words(rounds_by_partition, first_parity, lost=(), relink=()):
     words = []
     parity = first_parity
     for round_number in range(len(rounds_by_partition[0])):
+        if round_number in relink:
+            parity ^= 1
         value = 0
         for partition, detectors in enumerate(rounds_by_partition):
             value |= detectors[round_number] << (model.CHECKS * partition)
@@ -145,7 +199,10 @@ def phy_words(rounds_by_partition, first_parity, lost=()):
             if (round_number, index) in lost:
                 continue
             data = (value >> (64 * index)) & model.WORD_MASK
-            words.append(((parity << 3 | index) << 64) | data)
+            word = ((parity << 3 | index) << 64) | data
+            if index == 0 and round_number in relink:
+                word |= model.RELINK_FLAG
+            words.append(word)
         parity ^= 1
     return words
 
@@ -161,12 +218,14 @@ def write_lines(folder, name, lines):
             stream.write(line + "\n")
 
 
-def make_case(name, rounds, scale, ctrl, first_parity, seed, lost=()):
+def make_case(name, rounds, scale, ctrl, first_parity, seed, lost=(), relink=(),
+              words=None, defects=(), quiet=()):
     started = time.time()
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
 
-    words = dem_words()
+    if words is None:
+        words = dem_words()
     rounds_by_partition = []
     flips_by_partition = []
     for partition in range(model.PARTITIONS):
@@ -174,15 +233,23 @@ def make_case(name, rounds, scale, ctrl, first_parity, seed, lost=()):
         detectors, flips = sample_partition(generator, rounds, scale)
         rounds_by_partition.append(detectors)
         flips_by_partition.append(flips)
-    link = phy_words(rounds_by_partition, first_parity, lost)
+    for partition in range(model.PARTITIONS):
+        for round_number in quiet:
+            rounds_by_partition[partition][round_number] = 0
+    for partition, round_number, check in defects:
+        rounds_by_partition[partition][round_number] ^= 1 << check
+    link = phy_words(rounds_by_partition, first_parity, lost, relink)
 
     top = model.Top()
     for basis in (0, 1):
         for address, data in enumerate(words):
             top.configure(basis, address, data)
         top.configure(basis, model.CTRL_ADDRESS, ctrl[basis])
+    delivered = []
+    split = top.deliver_round
+    top.deliver_round = lambda value, number: (delivered.append(number), split(value, number))
     for word in link:
-        top.receive_word(word >> 64, word & model.WORD_MASK)
+        top.receive_case_word(word)
 
     records = []
     for source in range(model.PARTITIONS):
@@ -197,12 +264,15 @@ def make_case(name, rounds, scale, ctrl, first_parity, seed, lost=()):
     counts += [len(top.records[source]) for source in range(model.PARTITIONS)]
     write_lines(folder, "counts.hex", ["%x" % value for value in counts])
 
-    report(name, top, flips_by_partition, time.time() - started)
+    complete = [number for number in range(rounds)
+                if not any((number, index) in lost for index in range(model.ROUND_WORDS))]
+    report(name, top, flips_by_partition, list(zip(complete, delivered)),
+           time.time() - started)
 
 
-# The framer numbers rounds as sent, so a record's first round is the
-# next sampled round with the same number modulo 16.
-def report(name, top, flips_by_partition, seconds):
+# Each record is matched to the sampled round that was delivered under its
+# first round number, searching forward from the previous record's round.
+def report(name, top, flips_by_partition, delivered, seconds):
     windows = 0
     converged = 0
     matched = 0
@@ -210,21 +280,24 @@ def report(name, top, flips_by_partition, seconds):
     pushed = 0
     pairs = 0
     for source in range(model.PARTITIONS):
-        first = 0
+        position = 0
         for record in top.records[source]:
             windows += 1
             converged += record.converged
             histogram[record.iterations] = histogram.get(record.iterations, 0) + 1
             pushed += record.pushed
             pairs += record.pairs
-            while first % model.ROUND_COUNT_MODULO != record.first_round:
-                first += 1
+            while position < len(delivered) and delivered[position][1] != record.first_round:
+                position += 1
+            if position == len(delivered):
+                continue
+            first = delivered[position][0]
             truth = 0
             for flip in flips_by_partition[source][first:first + model.COMMIT_ROUNDS]:
                 truth ^= flip
             matched += record.frame == truth
     iterations = " ".join("%d:%d" % item for item in sorted(histogram.items()))
-    print("%-9s %5.1f s  windows %3d  converged %3d  frame as sampled %3d  "
+    print("%-10s %5.1f s  windows %3d  converged %3d  frame as sampled %3d  "
           "iterations %s  pushed %d  pairs %d"
           % (name, seconds, windows, converged, matched, iterations, pushed, pairs))
 
@@ -233,7 +306,7 @@ def main():
     started = time.time()
     make_case("basic", rounds=12, scale=1.0,
               ctrl=[ctrl_value(1, 7, 4), ctrl_value(1, 0, 10)],
-              first_parity=0, seed=1)
+              first_parity=0, seed=1, words=aliased_words(dem_words()))
     make_case("workload", rounds=24, scale=8.0,
               ctrl=[ctrl_value(1, 7, 4), ctrl_value(1, 15, 20)],
               first_parity=1, seed=2)
@@ -247,6 +320,31 @@ def main():
     make_case("gaps", rounds=34, scale=1.0,
               ctrl=[ctrl_value(1, 7, 4), ctrl_value(1, 8, 4)],
               first_parity=0, seed=4, lost=lost)
+
+    # Windows run to the cap on the slowest class table, and a lone defect
+    # at a check of row 11 in round 1 of x0 has no column.  Round 13 is lost
+    # whole while window 2 runs, and the rounds after it carry no defects.
+    lost = {(13, index) for index in range(model.ROUND_WORDS)}
+    make_case("unresolved", rounds=20, scale=2.0,
+              ctrl=[ctrl_value(1, 7, 4), ctrl_value(1, 7, 9)],
+              first_parity=1, seed=5, lost=lost,
+              words=dem_words(slowest_classes(), slowest_priors()),
+              defects=[(0, 1, 70)], quiet=range(14, 20))
+
+    # Two rows of measurement columns and six of data_left leave most
+    # detectors without a column, so the windows run to the cap.  The eight
+    # rows leave two for the last word address of a slot, so its second
+    # half holds none.  The link is disabled before round 8, and rounds 19
+    # to 34 lose word 2.
+    classes = fault_classes()
+    classes[6].rows = 2
+    classes[0].rows = 6
+    lost = {(number, 2) for number in range(19, 35)}
+    make_case("link_gap", rounds=41, scale=10.0,
+              ctrl=[ctrl_value(1, 7, 13), ctrl_value(1, 7, 63)],
+              first_parity=0, seed=6, lost=lost, relink={8},
+              words=dem_words([classes[6], classes[0]],
+                              [prior_llr(FAULT_CLASSES[number][2]) for number in (6, 0)]))
     print("total %.1f s" % (time.time() - started))
 
 

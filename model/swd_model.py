@@ -49,6 +49,9 @@ WORD_MASK = (1 << 64) - 1
 ROUND_COUNT_MODULO = 16
 MISSED_MAX = 14
 
+# A case word with this bit follows a link disable and enable
+RELINK_FLAG = 1 << 68
+
 
 def check_index(row, position):
     return POSITIONS * (row % ROWS) + (position % POSITIONS)
@@ -770,6 +773,11 @@ class Top:
             self.rounds_delivered += 1
             self.deliver_round(self.round_value, number)
 
+    def receive_case_word(self, word):
+        if word & RELINK_FLAG:
+            self.disable_link()
+        self.receive_word((word >> 64) & 0xF, word & WORD_MASK)
+
     # round split
     def deliver_round(self, round_value, number):
         for partition in range(PARTITIONS):
@@ -807,7 +815,7 @@ def run_case(folder, trace=None, trace_source=None):
         top.configure(basis, CTRL_ADDRESS, ctrl[basis])
 
     for word in read_hex(os.path.join(folder, "rounds.hex")):
-        top.receive_word(word >> 64, word & WORD_MASK)
+        top.receive_case_word(word)
     return top
 
 

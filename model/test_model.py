@@ -439,6 +439,23 @@ def test_framer_gaps():
     check("framer partial counted", top.frame_drops, 17)
 
 
+# A case word with the relink flag disables the link before it, so the
+# round it starts is numbered after a gap, and its repeated parity is not
+# counted as a round lost whole.
+def test_case_relink():
+    top = model.Top()
+    delivered = []
+    top.deliver_round = lambda value, number: delivered.append(number)
+    rounds = [[0] * 3 for _ in range(model.PARTITIONS)]
+    words = gen_cases.phy_words(rounds, 0, relink={2})
+    check("relink flag", [word >> 68 for word in words[::model.ROUND_WORDS]], [0, 0, 1])
+    check("relink parity", (words[10] >> 67) & 1, (words[5] >> 67) & 1)
+    for word in words:
+        top.receive_case_word(word)
+    check("relink numbers", delivered, [0, 1, 3])
+    check("relink drops", top.frame_drops, 0)
+
+
 # ---------------------------------------------------------------------------
 # Window buffer
 # ---------------------------------------------------------------------------
@@ -491,6 +508,7 @@ def main():
     test_record_pack()
     test_framer()
     test_framer_gaps()
+    test_case_relink()
     test_round_gap()
     test_round_drop()
     print("%d passed, %d failed, %d listed misses" % (results["passed"], results["failed"], results["known"]))

@@ -138,8 +138,9 @@ module swd_tb;
   // A case's words form groups, each from a word with index 0 up to the
   // next one. The plan marks the groups that the framer completes, the
   // drops it counts and the complete rounds that follow a gap in the
-  // round numbers, where the partitions start a new first window.
-  logic [67:0]  case_words[0:1023];
+  // round numbers, where the partitions start a new first window. Bit 68
+  // of a group's first word asks for a link disable and enable before it.
+  logic [68:0]  case_words[0:1023];
   logic [63:0]  case_dem[0:511];
   logic [63:0]  case_ctrl[0:1];
   logic [259:0] case_expected[0:511];
@@ -154,6 +155,7 @@ module swd_tb;
   bit           group_complete[$];
   bit           group_lost_before[$];
   bit           group_gap[$];
+  bit           group_relink[$];
 
   function automatic bit group_is_complete(int first, int size);
     if (size < 5) begin
@@ -169,6 +171,7 @@ module swd_tb;
 
   function automatic void plan_groups();
     bit pending_gap;
+    bit delivered_any;
     logic last_parity;
     int first;
     group_first.delete();
@@ -176,6 +179,7 @@ module swd_tb;
     group_complete.delete();
     group_lost_before.delete();
     group_gap.delete();
+    group_relink.delete();
     for (int word = 0; word < case_word_count; word++) begin
       if (case_words[word][66:64] == 3'd0) begin
         group_first.push_back(word);
@@ -186,14 +190,17 @@ module swd_tb;
     end
     case_groups = group_first.size();
     pending_gap = 0;
+    delivered_any = 0;
     last_parity = 1'b0;
     for (int group = 0; group < case_groups; group++) begin
       first = group_first[group];
-      group_lost_before.push_back(group > 0 && case_words[first][67] == last_parity);
+      group_relink.push_back(case_words[first][68]);
+      group_lost_before.push_back(group > 0 && !group_relink[group] && case_words[first][67] == last_parity);
       group_complete.push_back(group_is_complete(first, group_size[group]));
-      pending_gap |= group_lost_before[group];
+      pending_gap |= group_lost_before[group] || (group_relink[group] && delivered_any);
       group_gap.push_back(group_complete[group] && pending_gap);
       pending_gap = !group_complete[group];
+      delivered_any |= group_complete[group];
       last_parity = case_words[first][67];
     end
   endfunction
@@ -359,7 +366,14 @@ module swd_tb;
     core_wait(2);
   endtask
 
+  // The link stays off for a round time before a marked group.
   task automatic send_group(int group);
+    if (group_relink[group]) begin
+      Apb::set_link(16'h0000);
+      core_wait(ROUND_PACE);
+      Apb::set_link(16'h0001);
+      apb_idle(2);
+    end
     push_group(group);
     drain_phy();
     rounds_delivered += group_complete[group];
@@ -553,6 +567,12 @@ module swd_tb;
     logic [63:0] status;
     load_case("zero");
     load_dem(0);
+
+    // Prior words from 128 on are never read, so a zero prior there must
+    // leave min_llr at the least prior of the class table.
+    Apb::config_write(0, 10'(128 + smallest_prior_word()), 64'h0);
+    Apb::write(ADDR_DEM_WRITE, 32'd1);
+
     enable_decoders();
     Apb::set_link(16'h0001);
     send_rounds_ahead(0, case_groups - 1);
@@ -595,6 +615,126 @@ module swd_tb;
     Apb::set_link(16'h0001);
     send_rounds_ahead(0, case_groups - 1);
     finish_case("end of gaps", case_windows, turnaround_applies(case_windows), largest_window);
+  endtask
+
+  // Defects that neither BP nor post-processing resolve
+  // The slowest legal class table runs the windows to the cap. While
+  // window 2 runs, round 13 is lost whole and the six rounds after it
+  // arrive, so the partitions hold them for a first window.
+  task automatic test_unresolved();
+    int largest_window;
+    int cap;
+    logic [255:0] record;
+
+    load_case("unresolved");
+    load_dem(0);
+    enable_decoders();
+    Apb::set_link(16'h0001);
+    send_rounds_ahead(0, 12);
+    for (int group = 13; group < case_groups; group++) begin
+      send_group(group);
+    end
+    finish_case("end of unresolved", case_windows, '0, largest_window);
+    $display("FIGURE window_cycles %0d", largest_window);
+
+    // Outcome of every window as its record gives it
+    for (int source = 0; source < PARTITIONS; source++) begin
+      cap = int'(case_ctrl[source / 2][4:1]);
+      if (cap == 0 || cap > 7) begin
+        cap = 7;
+      end
+      for (int window = 0; window < seen_records[source].size(); window++) begin
+        record = seen_records[source][window];
+        if (!record[164] && int'(record[163:160]) != cap) begin
+          fail($sformatf("source %0d window %0d: unsatisfied after %0d iterations, cap %0d",
+                         source, window, record[163:160], cap));
+        end
+        if (record[164] && record[178:165] != 0) begin
+          fail($sformatf("source %0d window %0d: converged with pushed %0d pairs %0d",
+                         source, window, record[171:165], record[178:172]));
+        end
+        if (window > 0 && window < 3 && record[200:197] != seen_records[source][window - 1][200:197] + 4'd3) begin
+          fail($sformatf("source %0d window %0d starts at round %0d after a window at round %0d",
+                         source, window, record[200:197], seen_records[source][window - 1][200:197]));
+        end
+      end
+      if (seen_records[source].size() == 4 && seen_records[source][3][200:197] != 4'd14) begin
+        fail($sformatf("source %0d: window after the lost round 13 starts at round %0d, expected 14",
+                       source, seen_records[source][3][200:197]));
+      end
+    end
+
+    // The lone defect of x0 at check 70 of round 1 has no column.
+    record = seen_records[0][0];
+    if (record[164] || record[171:165] == 0) begin
+      fail($sformatf("x0 window 0 converged %0d with %0d defects pushed, an unresolved defect expected",
+                     record[164], record[171:165]));
+    end
+  endtask
+
+  // Round numbers after a link disable and after sixteen dropped rounds
+  task automatic test_link_gap();
+    int largest_window;
+    logic parity;
+
+    load_case("link_gap");
+    load_dem(0);
+    enable_decoders();
+    Apb::set_link(16'h0001);
+
+    // Link disable before the ninth round, which is numbered 9
+    send_rounds_ahead(0, 13);
+    wait_records(2, 4000);
+    wait_credits_home();
+    Apb::check_top_status(rounds_delivered, 0, "link disabled between rounds");
+    for (int source = 0; source < PARTITIONS; source++) begin
+      if (seen_records[source][1][200:197] != 4'd9) begin
+        fail($sformatf("source %0d: window after the link disable starts at round %0d, expected 9",
+                       source, seen_records[source][1][200:197]));
+      end
+    end
+
+    // Sixteen rounds that lose word 2 after the round numbered 3
+    send_rounds_ahead(14, case_groups - 1);
+    wait_records(case_windows, 4000);
+    wait_credits_home();
+    Apb::check_top_status(rounds_delivered, 16, "sixteen rounds dropped");
+    for (int source = 0; source < PARTITIONS; source++) begin
+      if (seen_records[source][3][200:197] != 4'd2) begin
+        fail($sformatf("source %0d: window after sixteen dropped rounds starts at round %0d, expected 2",
+                       source, seen_records[source][3][200:197]));
+      end
+    end
+
+    // Gap rounds around a window load
+    // Each trial sends a first window and two more, and the next trial
+    // opens with a round after a lost one, at a swept distance from the
+    // third window's load. The buffer always has a free slot for it, so no
+    // round may be dropped. The records depend on the distance and are
+    // counted only. An empty class table keeps the windows short.
+    write_ctrl(0, 0);
+    write_ctrl(1, 0);
+    for (int klass = 0; klass < 2; klass++) begin
+      Apb::config_write(0, CFG_CLASS_BASE + 10'(2 * klass + 1), 64'h0);
+      Apb::write(ADDR_DEM_WRITE, 32'd1);
+    end
+    enable_decoders();
+    records_unchecked = 1;
+    parity = group_parity(case_groups - 1);
+    for (int trial = 0; trial < GAP_TRIALS; trial++) begin
+      send_random_round(parity);
+      drops_expected++;
+      core_wait(64);
+      for (int round = 1; round < 12; round++) begin
+        parity = !parity;
+        send_random_round(parity);
+      end
+      core_wait(GAP_DELAY + trial);
+    end
+    core_wait(200);
+    wait_credits_home();
+    Apb::check_top_status(rounds_delivered, drops_expected, "end of link_gap");
+    Apb::check_partitions('0, 1'b0, largest_window);
   endtask
 
   // =========================================================================
@@ -731,8 +871,12 @@ module swd_tb;
     // Scan enable holds the PHY pins
     // Shifting scrambles every register of a netlist, so both resets are
     // applied before anything else is read.
+    // The east port carries chain contents during the shift, so it is not
+    // checked until both resets have ended.
     Apb::set_link(16'hBEEE);
     Apb::check_link_pins();
+    east_ignored = 1;
+    core_checks = 0;
     scan_en = 1'b1;
     repeat (20) begin
       core_wait(1);
@@ -746,6 +890,8 @@ module swd_tb;
       apb_reset_pulse(4);
     join
     apb_idle(4);
+    east_ignored = 0;
+    core_checks = 1;
     Apb::read_expect(ADDR_PHY_CFG, 32'h0, 32'h0000_FFFF, "PHY_CFG after both resets");
     Apb::check_link_pins();
     Apb::read_expect(ADDR_ID, ID_VALUE, '1, "ID after both resets");
@@ -1213,6 +1359,24 @@ module swd_tb;
     Apb::check_enabled(0, 1, "partition after an APB reset");
     Apb::check_enabled(3, 1, "partition after an APB reset");
 
+    // Core read in the first cycle after an APB reset that abandoned one
+    // The bridge may still carry the abandoned read, whose result must not
+    // answer the new one.
+    apb_idle(1);
+    ticket = Apb::request(1'b0, ADDR_PART_STS + 16'h4, '0);
+    apb_idle(2);
+    apb_presetn = 1'b0;
+    apb_idle(3);
+    apb_presetn = 1'b1;
+    Apb::forget_apb_registers();
+    first_ticket = Apb::request(1'b0, ADDR_TOP_STATUS, '0);
+    Apb::wait_for(ticket, value, result);
+    Apb::wait_for(first_ticket, value, result);
+    if (result != APB_OKAY || value !== top_before) begin
+      fail($sformatf("TOP_STATUS read behind an abandoned read: %s 0x%08h, expected 0x%08h",
+                     result_text(result), value, top_before));
+    end
+
     // Write in the first cycle after an APB reset
     apb_idle(1);
     apb_presetn = 1'b0;
@@ -1262,6 +1426,7 @@ module swd_tb;
       "workload":   watchdog_us = 100.0;
       "gaps":       watchdog_us = 80.0;
       "core_reset": watchdog_us = 80.0;
+      "unresolved": watchdog_us = 60.0;
       default:      watchdog_us = 50.0;
     endcase
     #(watchdog_us * 1us);
@@ -1279,6 +1444,8 @@ module swd_tb;
       "basic":      test_basic();
       "zero":       test_zero();
       "gaps":       test_gaps();
+      "unresolved": test_unresolved();
+      "link_gap":   test_link_gap();
       "regs":       test_regs();
       "framer":     test_framer();
       "credits":    test_credits();

@@ -37,6 +37,7 @@ module swd_tb_east (
     records_seen[source]++;
     record_order.push_back(source);
     last_record[source] = record;
+    seen_records[source].push_back(record);
     if (records_unchecked) begin
       return;
     end
@@ -98,6 +99,11 @@ module swd_tb_east (
       overflow_expected = 0;
       credits_held <= 4'(EAST_DEPTH);
       credits_model = EAST_DEPTH;
+      east_credit <= 1'b0;
+    end else if (east_ignored) begin
+      // Scan shift drives the port with whatever the chains hold
+      reset_cycles = 0;
+      beat0_pending = 0;
       east_credit <= 1'b0;
     end else begin
       reset_cycles = 0;

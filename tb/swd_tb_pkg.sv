@@ -32,6 +32,8 @@ package swd_tb_pkg;
   localparam int          ROUND_PACE       = 1080;
   localparam int          WORKLOAD_ROUNDS  = 18;
   localparam int          RESET_SETTLE     = 8;
+  localparam int          GAP_TRIALS       = 11;
+  localparam int          GAP_DELAY        = 11;
 
   typedef enum int {
     APB_OKAY,
@@ -96,6 +98,7 @@ package swd_tb_pkg;
 
   logic [255:0]    expected_records[PARTITIONS][$];
   logic [255:0]    last_record[PARTITIONS];
+  logic [255:0]    seen_records[PARTITIONS][$];
   int              records_seen[PARTITIONS];
   int              record_order[$];
   longint unsigned beats_seen        = 0;
@@ -104,6 +107,7 @@ package swd_tb_pkg;
   bit              overflow_expected = 0;
   int              credits_model     = EAST_DEPTH;
   bit              records_unchecked = 0;
+  bit              east_ignored = 0;
   int              owed_credits      = 0;
 
   // -------------------------------------------------------------------------
@@ -146,6 +150,7 @@ package swd_tb_pkg;
     for (int source = 0; source < PARTITIONS; source++) begin
       records_seen[source] = 0;
       last_record[source] = '0;
+      seen_records[source].delete();
     end
     record_order.delete();
   endfunction
@@ -382,6 +387,9 @@ package swd_tb_pkg;
         end
         if (turnaround_check[partition] && status[51:44] > 8'(TURNAROUND_LIMIT)) begin
           fail($sformatf("partition %0d: max_turnaround %0d, limit %0d", partition, status[51:44], TURNAROUND_LIMIT));
+        end
+        if (turnaround_check[partition] && windows > 1 && status[51:44] == 8'd0) begin
+          fail($sformatf("partition %0d: no turnaround measured although its windows ran back to back", partition));
         end
         if (int'(status[43:32]) > largest_window) begin
           largest_window = int'(status[43:32]);
