@@ -121,7 +121,11 @@ but the model's single-fault test then miscorrected a data fault of round
 1 that the current rule corrects, so the current rule was kept and C2
 stays open.
 
-Two weaknesses remain beside C2 and C3. Two whole rounds lost in a row
-are not seen by the framer, because the word tag carries one parity bit,
-so such a loss joins rounds in a window. The minima that a retired
-column sent as ``min2`` stay in the kept checks after the move (C1).
+Three weaknesses remain beside C2 and C3. Two whole rounds lost in a
+row are not seen by the framer, because the word tag carries one parity
+bit, so such a loss joins rounds in a window. The minima that a retired
+column sent as ``min2`` stay in the kept checks after the move (C1). A
+round that shows a gap in the cycle of a load from slots 0 to 2 is
+dropped, as the specification now states. The reference model does not
+time loads against arrivals, so no bench run checks that drop; it was
+seen only in a separate probe of the window buffer.

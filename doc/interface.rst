@@ -364,11 +364,11 @@ Bits           Field             Meaning
 
 ``sts_data`` is a register output with the fields below.
 
-=============  ====================  ==================================================
+=============  ====================  ============================================================================
 Bits           Field                 Meaning
-=============  ====================  ==================================================
+=============  ====================  ============================================================================
 ``15:0``       ``windows``           windows committed since reset (wraps)
-``23:16``      ``dropped``           rounds dropped for lack of a free slot (saturates)
+``23:16``      ``dropped``           rounds dropped for lack of a free slot or at a gap during a load (saturates)
 ``27:24``      ``last_iterations``   iterations of the last committed window
 ``28``         ``last_converged``    converged bit of the last committed window
 ``29``         ``busy``              a window is in progress
@@ -378,7 +378,7 @@ Bits           Field                 Meaning
 ``51:44``      ``max_turnaround``    longest turnaround in cycles (saturates at 255)
 ``58:52``      ``last_pushed``       pushed defects of the last committed window
 ``63:59``      --                    0
-=============  ====================  ==================================================
+=============  ====================  ============================================================================
 
 ``max_window`` is the number of cycles from the first cycle of a
 window's load to the cycle in which its commit record is written to the

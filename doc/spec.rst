@@ -278,7 +278,11 @@ finds no free slot is dropped and counted, and a round whose
 ``syn_round`` is not one more (modulo 16) than that of the last round
 taken shows a gap. In both cases the rounds held are discarded and the
 next window is a first window, which starts from the rounds after the
-gap. A window in progress finishes and commits as usual.
+gap. A window in progress finishes and commits as usual. A round that
+shows a gap in the cycle in which a window load takes slots 0 to 2 is
+dropped and counted as well, because the restarted buffer would write
+slot 0 while the load reads it. The next first window then starts from
+the rounds after it.
 
 A window starts when no window is in progress and the window buffer
 holds 6 rounds (first window) or 3 rounds. At the start of a window
