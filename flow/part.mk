@@ -41,7 +41,7 @@ define part_run
 endef
 
 .PHONY: part synth-part floorplan-part place-part cts-part route-part final-part views-part \
-        ci-part ci-equiv eco-part
+        ci-part ci-equiv eco-part image-part
 
 part: final-part views-part
 
@@ -84,6 +84,16 @@ views-part: final-part
 	    for corner in slow typical fast; do \
 	        $(PART_ENV) VIEW_CORNER=$$corner $(PART_LAYOUT) $(PART_FLOW)/views.tcl || exit 1; \
 	    done)
+
+# Picture of the final layout
+PART_LEFS = $(PART_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavor,L R SL,$(PART_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+            $(addprefix $(PART_PLATFORM)/lef/,fakeram_256x64.lef fakeregfile_128x64.lef fakeram7_64x256.lef)
+
+image-part: final-part
+	$(call part_run,image,$(PART_DIR)/6_final.def $(PART_FLOW)/image.tcl, \
+	    DEF_FILE=$(PART_DIR)/6_final.def IMAGE=$(PART_DIR)/swd_part.png LEFS="$(strip $(PART_LEFS))" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PART_FLOW)/image.tcl)
 
 # A change on the routed database; ECO_EDITS names a script of edits.
 eco-part: final-part

@@ -123,6 +123,6 @@ gds-top: eco-top
 	    -rd out=$(abspath $(TOP_DIR)/7_eco.gds) -r $(TOP_COMMON)/stream_out.py)
 
 image-top: eco-top
-	$(call top_run,image,$(TOP_DIR)/7_eco.def $(TOP_FLOW)/image.tcl, \
+	$(call top_run,image,$(TOP_DIR)/7_eco.def $(TOP_COMMON)/image.tcl, \
 	    DEF_FILE=$(TOP_DIR)/7_eco.def IMAGE=$(TOP_DIR)/swd_top.png LEFS="$(strip $(TOP_LEFS))" \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl)
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_COMMON)/image.tcl)
