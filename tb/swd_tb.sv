@@ -733,6 +733,73 @@ module swd_tb;
     end
     core_wait(200);
     wait_credits_home();
+
+    // Post-processing at every check position
+    // With no columns the residual is the detectors. Each trial opens a
+    // first window with a round after a lost one and gives check c the
+    // defects (c + trial) mod 64 over rounds 0 to 5, the same in every
+    // partition.
+    for (int trial = 0; trial < CLUSTER_TRIALS; trial++) begin
+      int firsts[PARTITIONS];
+      int pushed;
+      int pairs;
+      logic [255:0] record;
+      for (int source = 0; source < PARTITIONS; source++) begin
+        firsts[source] = records_seen[source];
+      end
+      pushed = 0;
+      pairs = 0;
+      for (int check = 0; check < 72; check++) begin
+        int defects;
+        int last_round;
+        logic [5:0] pattern;
+        pattern = 6'(check + trial);
+        defects = 0;
+        last_round = 0;
+        for (int round = 0; round < 6; round++) begin
+          if (pattern[round]) begin
+            if (defects % 2 == 0 && round <= 2) begin
+              pairs++;
+            end
+            defects++;
+            last_round = round;
+          end
+        end
+        if (defects % 2 == 1 && last_round <= 2) begin
+          pushed++;
+          pairs--;
+        end
+      end
+      for (int round = 0; round < 6; round++) begin
+        logic [71:0] detectors;
+        for (int check = 0; check < 72; check++) begin
+          detectors[check] = (((check + trial) % 64) >> round) & 1;
+        end
+        if (round == 0) begin
+          drops_expected++;
+        end else begin
+          parity = !parity;
+        end
+        send_same_round(parity, detectors);
+      end
+      wait_records(firsts[0] + 1, 2000);
+      record = seen_records[0][firsts[0]];
+      for (int source = 1; source < PARTITIONS; source++) begin
+        if (records_seen[source] != firsts[source] + 1 || seen_records[source][firsts[source]] !== record) begin
+          fail($sformatf("defect clusters, trial %0d: source %0d sent %0d records, or one unlike source 0\n  source 0 %s\n  source %0d %s",
+                         trial, source, records_seen[source] - firsts[source], record_text(record),
+                         source, record_text(seen_records[source][records_seen[source] - 1])));
+        end
+      end
+      if (record[164] !== 1'b0 || record[143:0] !== '0 || record[171:165] !== 7'(pushed)
+          || record[178:172] !== 7'((pairs > 127) ? 127 : pairs)) begin
+        fail($sformatf("defect clusters, trial %0d: converged %0d pushed %0d pairs %0d frame %0s, expected 0 %0d %0d and no flips",
+                       trial, record[164], record[171:165], record[178:172],
+                       (record[143:0] == '0) ? "clear" : "set", pushed, pairs));
+      end
+      core_wait(64);
+    end
+    wait_credits_home();
     Apb::check_top_status(rounds_delivered, drops_expected, "end of link_gap");
     Apb::check_partitions('0, 1'b0, largest_window);
   endtask
@@ -896,6 +963,166 @@ module swd_tb;
     Apb::check_link_pins();
     Apb::read_expect(ADDR_ID, ID_VALUE, '1, "ID after both resets");
     Apb::check_top_status(0, 0, "TOP_STATUS after both resets");
+
+    dem_field_wrap();
+  endtask
+
+  // Class fields beyond their range
+  // The core reset before has cleared the rows of every class. X takes
+  // two classes of the basic case as written, and Z the same classes with
+  // every a below 4 raised by 12 and every b below 2 raised by 6, which
+  // read back as the same values. Edge 6 of class 8 moves to a = 3, so
+  // that bit 60 of the word is 0 for X and 1 for Z. All four partitions
+  // get the same detectors and must send the same records. The neighbor
+  // holds its credits over three windows, so every merger buffer fills
+  // behind its head.
+  function automatic logic [63:0] raised_fields(logic [63:0] word, bit effects);
+    logic [63:0] raised;
+    raised = word;
+    if (!effects) begin
+      for (int edge_number = 0; edge_number < 7; edge_number++) begin
+        if (raised[9 * edge_number + 3 +: 4] < 4) begin
+          raised[9 * edge_number + 3 +: 4] += 4'd12;
+        end
+        if (raised[9 * edge_number +: 3] < 2) begin
+          raised[9 * edge_number +: 3] += 3'd6;
+        end
+      end
+    end else begin
+      for (int effect = 0; effect < 2; effect++) begin
+        if (raised[9 * effect + 7 +: 4] < 4) begin
+          raised[9 * effect + 7 +: 4] += 4'd12;
+        end
+        if (raised[9 * effect + 4 +: 3] < 2) begin
+          raised[9 * effect + 4 +: 3] += 3'd6;
+        end
+      end
+    end
+    return raised;
+  endfunction
+
+  task automatic dem_field_wrap();
+    logic [63:0] word;
+    logic [71:0] detectors;
+    logic        parity;
+    int          kept_classes[2] = '{0, 8};
+    longint unsigned beats_before;
+
+    load_case("basic");
+    case_dem[256 + 16][60:57] = 4'd3;
+    for (int address = 0; address < 12; address++) begin
+      Apb::config_write(0, 10'(address), case_dem[address]);
+      Apb::write(ADDR_DEM_WRITE, 32'd1);
+    end
+    foreach (kept_classes[index]) begin
+      for (int half = 0; half < 2; half++) begin
+        word = case_dem[256 + 2 * kept_classes[index] + half];
+        Apb::config_write(0, CFG_CLASS_BASE + 10'(2 * kept_classes[index] + half), word);
+        Apb::config_write(1, CFG_CLASS_BASE + 10'(2 * kept_classes[index] + half), raised_fields(word, half));
+      end
+    end
+    Apb::config_write(0, CFG_CTRL, {case_ctrl[0][63:5], 4'd3, 1'b1});
+    Apb::config_write(1, CFG_CTRL, {case_ctrl[0][63:5], 4'd3, 1'b1});
+
+    records_unchecked = 1;
+    neighbor_hold = 1;
+    beats_before = beats_seen;
+    Apb::set_link(16'h0001);
+    apb_idle(2);
+    parity = 1'b0;
+    for (int round = 0; round < 12; round++) begin
+      if (round >= 6 && round % 3 == 0) begin
+        Apb::wait_windows(round / 3 - 1, 400);
+      end
+      parity = !parity;
+      detectors = {$urandom, $urandom, $urandom};
+      send_same_round(parity, detectors);
+    end
+    Apb::wait_windows(3, 400);
+    if (beats_seen - beats_before != 8) begin
+      fail($sformatf("%0d beats sent on 8 credits", beats_seen - beats_before));
+    end
+    neighbor_hold = 0;
+    wait_records(3, 2000);
+    wait_credits_home();
+    compare_sources(0, "class fields beyond their range");
+
+    edge_rotations();
+  endtask
+
+  // Messages of every edge number at every rotation
+  // Each class has two rows and three edges with dr = 0, its own b, and
+  // a = e in the first two tables and a = e + 1 in the last two, so that
+  // either lane row can lead. Every prior is 15, so the first iteration
+  // leaves every touched check at min1 = min2 = 15. Rows 9 to 11, which
+  // no column reaches, keep their detectors set, so BP runs to the cap of
+  // 2. Each column then sees three messages of +15, and every committed
+  // posterior is 60.
+  task automatic edge_rotations();
+    logic [63:0] status;
+    logic [63:0] edges;
+    logic [71:0] detectors;
+    logic [255:0] record;
+    logic        parity;
+    int          pair;
+    int          firsts[PARTITIONS];
+
+    detectors = {{18{1'b1}}, {54{1'b0}}};
+    parity = last_parity;
+    pair = 0;
+    for (int table_number = 0; table_number < 4; table_number++) begin
+      if (table_number == 2) begin
+        pair = 0;
+      end
+      write_ctrl(0, 0);
+      write_ctrl(1, 0);
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        Apb::part_status(partition, status);
+        if (status[29] !== 1'b0) begin
+          fail($sformatf("partition %0d busy before a class table change", partition));
+        end
+      end
+      for (int klass = 0; klass < 12; klass++) begin
+        edges = '0;
+        for (int member = 0; member < 3 && pair < 42; member++) begin
+          int edge_number;
+          edge_number = pair % 7;
+          edges[9 * edge_number +: 9] = {1'b1, 1'b0, 4'(edge_number + table_number / 2), 3'(pair / 7)};
+          pair++;
+        end
+        Apb::config_write(0, CFG_CLASS_BASE + 10'(2 * klass), edges);
+        Apb::write(ADDR_DEM_WRITE, 32'd1);
+        if (table_number == 0 || (table_number % 2 == 1 && edges == '0) || (table_number == 2 && klass >= 2)) begin
+          Apb::config_write(0, CFG_CLASS_BASE + 10'(2 * klass + 1), (edges == '0) ? 64'd0 : 64'd2);
+          Apb::write(ADDR_DEM_WRITE, 32'd1);
+        end
+        if (table_number == 0) begin
+          Apb::config_write(0, CFG_PRIOR_BASE + 10'(klass), {4'h0, {12{5'd15}}});
+          Apb::write(ADDR_DEM_WRITE, 32'd1);
+        end
+      end
+      Apb::config_write(0, CFG_CTRL, 64'h085);
+      Apb::config_write(1, CFG_CTRL, 64'h085);
+
+      for (int source = 0; source < PARTITIONS; source++) begin
+        firsts[source] = records_seen[source];
+      end
+      for (int round = 0; round < 6; round++) begin
+        parity = !parity;
+        send_same_round(parity, detectors);
+      end
+      wait_records(firsts[0] + 1, 2000);
+      for (int source = 0; source < PARTITIONS; source++) begin
+        record = seen_records[source][records_seen[source] - 1];
+        if (records_seen[source] != firsts[source] + 1 || record[184:179] !== 6'd60
+            || record[164:160] !== 5'd2 || record[143:0] !== '0) begin
+          fail($sformatf("edge rotations, table %0d: source %0d sent %0s, expected min_llr 60 after 2 iterations\n  %s",
+                         table_number, source, (records_seen[source] == firsts[source] + 1) ? "one record" : "no record",
+                         record_text(record)));
+        end
+      end
+    end
+    wait_credits_home();
   endtask
 
   // =========================================================================
@@ -919,6 +1146,33 @@ module swd_tb;
     rounds_delivered++;
     last_parity = parity;
   endtask
+
+  // One complete round that gives every partition the same detectors
+  task automatic send_same_round(input logic parity, input logic [71:0] detectors);
+    logic [319:0] bits;
+    bits = {32'h0, {4{detectors}}};
+    for (int index = 0; index < 5; index++) begin
+      push_word({parity, 3'(index)}, bits[64 * index +: 64]);
+    end
+    drain_phy();
+    rounds_delivered++;
+    last_parity = parity;
+  endtask
+
+  // Records from first on must agree between all four partitions.
+  function automatic void compare_sources(int first, string what);
+    for (int source = 1; source < PARTITIONS; source++) begin
+      for (int window = first; window < seen_records[0].size(); window++) begin
+        if (window >= seen_records[source].size()) begin
+          fail($sformatf("%s: source %0d has no record %0d", what, source, window));
+        end else if (seen_records[source][window] !== seen_records[0][window]) begin
+          fail($sformatf("%s: record %0d of source %0d differs from source 0\n  source 0 %s\n  source %0d %s",
+                         what, window, source, record_text(seen_records[0][window]),
+                         source, record_text(seen_records[source][window])));
+        end
+      end
+    end
+  endfunction
 
   // The partitions stay disabled. The framer's drops and deliveries show
   // in TOP_STATUS, and the gaps run checks how the partitions take them.

@@ -29,11 +29,13 @@ package swd_tb_pkg;
   localparam int          EAST_DEPTH       = 8;
   localparam int          WINDOW_LIMIT     = 3200;
   localparam int          TURNAROUND_LIMIT = 24;
+  localparam int          LOAD_CYCLES      = 8;
   localparam int          ROUND_PACE       = 1080;
   localparam int          WORKLOAD_ROUNDS  = 18;
   localparam int          RESET_SETTLE     = 8;
   localparam int          GAP_TRIALS       = 11;
   localparam int          GAP_DELAY        = 11;
+  localparam int          CLUSTER_TRIALS   = 8;
 
   typedef enum int {
     APB_OKAY,
@@ -388,8 +390,11 @@ package swd_tb_pkg;
         if (turnaround_check[partition] && status[51:44] > 8'(TURNAROUND_LIMIT)) begin
           fail($sformatf("partition %0d: max_turnaround %0d, limit %0d", partition, status[51:44], TURNAROUND_LIMIT));
         end
-        if (turnaround_check[partition] && windows > 1 && status[51:44] == 8'd0) begin
-          fail($sformatf("partition %0d: no turnaround measured although its windows ran back to back", partition));
+        // The window load lies between the last posterior write and the
+        // next edge-sign read, so a shorter turnaround is a measuring fault.
+        if (turnaround_check[partition] && windows > 1 && status[51:44] < 8'(LOAD_CYCLES)) begin
+          fail($sformatf("partition %0d: max_turnaround %0d with windows back to back, the load alone takes %0d",
+                         partition, status[51:44], LOAD_CYCLES));
         end
         if (int'(status[43:32]) > largest_window) begin
           largest_window = int'(status[43:32]);
