@@ -1123,6 +1123,65 @@ module swd_tb;
       end
     end
     wait_credits_home();
+
+    crossing_signs(parity);
+  endtask
+
+  // Crossing signs of every edge number
+  // Class k has two rows, edge k with dr = 1 and b = 5, and edge k + 1
+  // (mod 7) with dr = 0 and b = 0, both at a = k. Every prior is 15 and
+  // every detector 0, so no message is negative, the crossing signs stay 0
+  // and each window converges in one iteration. The first window commits
+  // posteriors of 15. In the second the least is 30, in round 2, whose
+  // dr = 1 edges are fresh. A wrong crossing sign inverts par at a check of
+  // the second window's round 0 and turns its messages negative.
+  task automatic crossing_signs(input logic parity);
+    logic [63:0]  edges;
+    logic [255:0] record;
+    int           firsts[PARTITIONS];
+    int           expected_llr;
+
+    write_ctrl(0, 0);
+    write_ctrl(1, 0);
+    for (int klass = 0; klass < 12; klass++) begin
+      if (klass < 7) begin
+        edges = '0;
+        edges[9 * klass +: 9] = {1'b1, 1'b1, 4'(klass), 3'd5};
+        edges[9 * ((klass + 1) % 7) +: 9] = {1'b1, 1'b0, 4'(klass), 3'd0};
+        Apb::config_write(0, CFG_CLASS_BASE + 10'(2 * klass), edges);
+        Apb::write(ADDR_DEM_WRITE, 32'd1);
+        Apb::config_write(0, CFG_PRIOR_BASE + 10'(klass), {4'h0, {12{5'd15}}});
+        Apb::write(ADDR_DEM_WRITE, 32'd1);
+      end
+      Apb::config_write(0, CFG_CLASS_BASE + 10'(2 * klass + 1), (klass < 7) ? 64'd2 : 64'd0);
+      Apb::write(ADDR_DEM_WRITE, 32'd1);
+    end
+    Apb::config_write(0, CFG_CTRL, 64'h085);
+    Apb::config_write(1, CFG_CTRL, 64'h085);
+
+    for (int source = 0; source < PARTITIONS; source++) begin
+      firsts[source] = records_seen[source];
+    end
+    for (int round = 0; round < 9; round++) begin
+      if (round == 6) begin
+        wait_records(firsts[0] + 1, 2000);
+      end
+      parity = !parity;
+      send_same_round(parity, 72'h0);
+    end
+    wait_records(firsts[0] + 2, 2000);
+    for (int source = 0; source < PARTITIONS; source++) begin
+      for (int window = 0; window < 2; window++) begin
+        record = seen_records[source][firsts[source] + window];
+        expected_llr = (window == 0) ? 15 : 30;
+        if (records_seen[source] != firsts[source] + 2 || record[184:179] !== 6'(expected_llr)
+            || record[164:160] !== 5'h11 || record[143:0] !== '0) begin
+          fail($sformatf("crossing signs, window %0d: source %0d sent %0d records, expected min_llr %0d after 1 iteration\n  %s",
+                         window, source, records_seen[source] - firsts[source], expected_llr, record_text(record)));
+        end
+      end
+    end
+    wait_credits_home();
   endtask
 
   // =========================================================================
