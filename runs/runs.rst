@@ -23,4 +23,5 @@ swd_part committed RTL      6_final       +61.9    0      +10.8  61        0    
 swd_part sign-off           whole run     +78      0      +6     --        0    94,260      part_signoff_1.rst
 swd_top real partition      6_final       +134.1   0      +3.0   6         0    15,310      top_flow_1.rst
 swd_top sign-off            lock, bench   --       --     --     --        --   --          top_flow_1.rst
+swd_top sign-off            mutants       --       --     --     --        --   --          top_mutants_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

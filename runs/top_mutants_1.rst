@@ -1,0 +1,91 @@
+.. ---------------------------------------------------------------------------
+.. top_mutants_1.rst  Survivors of the top's mutant check
+.. ---------------------------------------------------------------------------
+
+===================================
+Survivors of the top's mutant check
+===================================
+
+The sign-off command's mutant check of ``swd_top`` passed with 26 of 30
+general mutants and 19 of 20 control mutants caught. Its proof step did
+not run, because Yosys was stopped while mapping the whole design, so
+none of the five survivors was tried for equivalence. One of them
+changes the outputs and is now caught by the testbench. The other four
+change no output, for the reasons given below.
+
+Lines from the report::
+
+    PASS  mutants      2 of 2 items passed, 2585 s
+          note: survivors were not tried for equivalence: yosys exited with -9
+          note: survivor 14 (all): rtl/top/swd_spine_station.sv:19: ...
+          note: survivor 23 (all): rtl/part/swd_bp_array.sv:1057: ...
+          note: survivor 27 (all): rtl/part/swd_bp_array.sv:791: ...
+          note: survivor 28 (all): rtl/part/swd_bp_array.sv:109: ...
+          note: survivor 98 (control): rtl/part/swd_commit.sv:252: ...
+
+Crossing sign (27)
+==================
+
+Mutant 27 inverts one edge sign of ``u_part_z1`` in the scatter from
+lanes to check positions, where the edge is rotated by ``b`` = 5. Only
+the crossing signs read that sign, and only for edges with ``dr`` = 1
+from round 2. In the default class table the only such edges at
+``b`` = 5 are edge 1 of split_left_two and edge 1 of hook_left, both at
+``a`` = 0. They reach the same checks, so the fault at edge 1 inverts
+each crossing sign twice, and at any other edge number it never acts.
+
+The regs run now ends with a table of seven classes in which edge ``k``
+alone has ``dr`` = 1 and ``b`` = 5. With zero detectors the crossing
+signs must stay 0, and the window after the first must commit a least
+posterior of 30. Each of the 84 faults of this kind (edge number, row
+parity and position) was inserted into a copy of the RTL, and every one
+failed the run at this check. The mutant bench of the sign-off run,
+rebuilt with the new testbench, fails the regs run with mutant 27 in
+source 3 (``u_part_z1``) alone::
+
+    BENCH FAIL [32006.343 ns] crossing signs, window 1: source 3 sent 2 records,
+      expected min_llr 30 after 1 iteration
+      window 8 iterations 1 converged 1 pushed 0 pairs 0 min_llr 15 low_count 0 first_round 7
+
+With no mutant selected, all 11 runs of that bench pass, and mutant 0
+still fails the apb_reset run. All 11 runs also pass on the RTL in
+Verilator and in the four-state simulator.
+
+Survivors that change no output
+===============================
+
+The four remaining survivors are listed below with the reason why no
+output can differ.
+
+=========  =================================  ======================================================
+Mutant     Change                             Reason
+=========  =================================  ======================================================
+14         ``u_inbound_z0_0`` keeps its       The station's data half is not reset and carries the
+           valids through a core reset        synchronized core reset beside the valids, so a valid
+                                              let through in reset reaches ``u_part_z0`` together
+                                              with ``rst_n`` = 0. The partition's ports are closed
+                                              then, and the capture registers that such a valid
+                                              loads are loaded again by every valid that is used.
+23         bit 14 of a check state selected   The residual reads only bits 17 (``acc``) and 18
+           for the residual stuck at 1        (``det``) of the selected state, so bit 14 drives no
+                                              logic.
+28         one check-row clock gate of        The row registers have no reset, so the open gate in
+           ``u_part_z0`` stays closed in      reset only loads them with values that nothing reads.
+           reset                              After every reset the partition starts with a first
+                                              window, whose load and initialization passes write
+                                              every row of every slot from the new detectors
+                                              before BP or the post-processor reads the array.
+98         ``scan_round[1]`` of               The change acts only while ``scan_active`` is 0, and
+           ``u_part_x0.u_commit`` cleared     ``scan_round`` only decides when an active scan ends.
+           while the scan is idle             A scan starts only on ``accept``, which sets
+                                              ``scan_round`` to 0 in the same cycle, and ``accept``
+                                              cannot occur during a scan because ``commit_active``
+                                              holds until the scan has ended.
+=========  =================================  ======================================================
+
+Not checked
+===========
+
+The four arguments above were not proved by a tool, because the proof
+step does not finish on the whole design. The mutant bench was run for
+mutants 0 and 27 only, not for the whole draw.
