@@ -83,9 +83,48 @@ Mutant     Change                             Reason
                                               holds until the scan has ended.
 =========  =================================  ======================================================
 
+Bench time
+==========
+
+The 11 runs took 96 s of Verilator wall time before the new check and
+97 s after it, against the 40 s that the sign-off command asks for. They
+were timed two at a time on a shared machine, so a single figure can
+vary by up to 3 s. The new check adds 4 us of simulated time to the regs
+run. The sign-off command's bench check passes with it (15 of 15 items)
+and reports 90 s for the runs. The simulated time (us) and the wall time
+(s) of each run are listed below.
+
+============  ===========  ==========  ==========  =========
+Run           Before (us)  After (us)  Before (s)  After (s)
+============  ===========  ==========  ==========  =========
+workload      36           36          16.5        14.0
+basic         17           17          7.5         7.9
+zero          16           16          7.0         8.1
+gaps          30           30          12.8        12.6
+regs          28           32          13.1        13.0
+framer        1            1           0.6         0.6
+core_reset    26           26          11.3        14.4
+apb_reset     14           14          5.6         4.9
+credits       16           16          6.1         6.2
+unresolved    24           24          11.0        11.3
+link_gap      11           11          4.7         4.2
+Total         219          223         96.2        97.3
+============  ===========  ==========  ==========  =========
+
+Every run but framer and regs loads the whole DEM over APB, which takes
+11.3 us of simulated time. Each of its 87 words needs an address
+write, data writes where the data changes and one bridge write for each
+basis, and the testbench's APB master leaves no idle cycle between
+transfers. The nine loads make up 102 of the 223 us, or about 44 s of
+wall time, so fewer rounds and shorter idle stretches cannot bring the
+bench under 40 s. That would need a smaller class table in most runs,
+which changes their expected records and the window figure, or an APB
+clock above the specified 100 MHz. The runs were left as they are.
+
 Not checked
 ===========
 
 The four arguments above were not proved by a tool, because the proof
-step does not finish on the whole design. The mutant bench was run for
-mutants 0 and 27 only, not for the whole draw.
+step does not finish on the whole design. The rebuilt mutant bench was
+run with no mutant and with mutants 0 and 27 only, not for the whole
+draw.
