@@ -125,6 +125,8 @@ Not checked
 ===========
 
 The four arguments above were not proved by a tool, because the proof
-step does not finish on the whole design. The rebuilt mutant bench was
+step does not finish on the whole design. Mutants 14, 28 and 98,
+inserted into a copy of the RTL, pass all 11 runs, which agrees with
+them but proves nothing more. The rebuilt mutant bench was
 run with no mutant and with mutants 0 and 27 only, not for the whole
 draw.
