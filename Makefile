@@ -59,14 +59,18 @@ handoff: part top
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-SIGNOFF ?= signoff
+SIGNOFF      ?= signoff
+
+# Run at full width, a partition's sign-off ran out of 48 GB beside other
+# jobs, so its parallel jobs are bounded.
+SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff signoff-part signoff-top
 signoff-part: final-part views-part
-	$(SIGNOFF) run signoff/swd_part.toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml
 
 signoff-top: final-top signoff-part
-	$(SIGNOFF) run signoff/swd_top.toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml
 
 signoff: signoff-top own-checks
 
@@ -75,12 +79,12 @@ signoff: signoff-top own-checks
 # ---------------------------------------------------------------------------
 .PHONY: ci ci-signoff ci-early
 ci-signoff:
-	$(SIGNOFF) run signoff/swd_part.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/swd_top.toml --only lock,design,bench,coverage
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --only lock,design,bench,coverage
 
 ci-early: ci-part synth-top
-	$(SIGNOFF) run signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
-	$(SIGNOFF) run signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
 
 ci: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad
 
