@@ -24,4 +24,5 @@ swd_part sign-off           whole run     +78      0      +6     --        0    
 swd_top real partition      6_final       +134.1   0      +3.0   6         0    15,310      top_flow_1.rst
 swd_top sign-off            lock, bench   --       --     --     --        --   --          top_flow_1.rst
 swd_top sign-off            mutants       --       --     --     --        --   --          top_mutants_1.rst
+swd_part sign-off           mutants       --       --     --     --        --   --          part_mutants_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
