@@ -938,11 +938,12 @@ module swd_tb;
     // Scan enable holds the PHY pins
     // Shifting scrambles every register of a netlist, so both resets are
     // applied before anything else is read.
-    // The east port carries chain contents during the shift, so it is not
-    // checked until both resets have ended.
+    // The east and APB ports carry chain contents during the shift, so they
+    // are not checked until both resets have ended.
     Apb::set_link(16'hBEEE);
     Apb::check_link_pins();
     east_ignored = 1;
+    apb_checks = 0;
     core_checks = 0;
     scan_en = 1'b1;
     repeat (20) begin
@@ -958,6 +959,7 @@ module swd_tb;
     join
     apb_idle(4);
     east_ignored = 0;
+    apb_checks = 1;
     core_checks = 1;
     Apb::read_expect(ADDR_PHY_CFG, 32'h0, 32'h0000_FFFF, "PHY_CFG after both resets");
     Apb::check_link_pins();
