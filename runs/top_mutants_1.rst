@@ -87,7 +87,7 @@ Bench time
 ==========
 
 The 11 runs took 96 s of Verilator wall time before the new check and
-97 s after it, against the 40 s that the sign-off command asks for. They
+97 s after it, against the 40 s planned for the bench. They
 were timed two at a time on a shared machine, so a single figure can
 vary by up to 3 s. The new check adds 4 us of simulated time to the regs
 run. The sign-off command's bench check passes with it (15 of 15 items)

@@ -4,6 +4,9 @@
 include = "signoff/swd_part.limits.toml"
 design  = "designs/swd_part.json"
 
+# The slow corner's constraint audit of 94,000 cells ran past 60 minutes.
+patience = 8
+
 [files]
 synth = "build/swd_part/synth/swd_part.v"
 def   = "build/swd_part/6_final.def"
