@@ -23,6 +23,10 @@ swd_part committed RTL      6_final       +61.9    0      +10.8  61        0    
 swd_part sign-off           whole run     +78      0      +6     --        0    94,260      part_signoff_1.rst
 swd_top real partition      6_final       +134.1   0      +3.0   6         0    15,310      top_flow_1.rst
 swd_top sign-off            lock, bench   --       --     --     --        --   --          top_flow_1.rst
+swd_top round numbering     7_eco         +100.2   0      +11.6  --        0    16,472      top_flow_2.rst
+both levels, flat           own checks    +61.9    0      +10.8  --        --   393,512     checks_1.rst
+swd_part sign-off 2         whole run     +78.4    0      +6.3   --        0    94,260      part_signoff_2.rst
+swd_top sign-off 1          whole run     +147.9   0      +11.1  --        0    16,472      top_signoff_1.rst
 swd_top sign-off            mutants       --       --     --     --        --   --          top_mutants_1.rst
 swd_part sign-off           mutants       --       --     --     --        --   --          part_mutants_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

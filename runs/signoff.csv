@@ -1,0 +1,25 @@
+name,figure,value
+swd_part,bench_window_cycles,2796
+swd_part,cell_area_um2,12877.1
+swd_part,core_area_um2,32261.5
+swd_part,die_area_um2,32261.5
+swd_part,hold_slack_ns,0.006332
+swd_part,period_ns,1.111
+swd_part,power_mw,90.6009
+swd_part,setup_slack_ns,0.078386
+swd_part,synth_cells,78049
+swd_part,wire_length_um,832975
+swd_top,bench_window_cycles,2796
+swd_top,cell_area_um2,2959.58
+swd_top,core_area_um2,175054
+swd_top,die_area_um2,175054
+swd_top,excepted_endpoints,660
+swd_top,exceptions,9
+swd_top,hold_slack_ns,0.011097
+swd_top,max_delays_ns,1.111
+swd_top,period_ns,1.111
+swd_top,power_mw,55.3169
+swd_top,setup_slack_ns,0.147912
+swd_top,synth_cells,11902
+swd_top,timed_endpoints,24672
+swd_top,wire_length_um,225674
