@@ -54,7 +54,7 @@ holds the figures of the last recorded sign-off run of each level.
 | Flat timing, both levels | closed at SS and FF, both modes | setup +61.9 ps (SS), hold +10.8 ps (FF) | checks_1 |
 | Placed cells | about 121,000 | 393,512 (94,260 a partition, 16,472 top) | checks_1 (listed miss) |
 | SRAMs | 44 | 44 | part_signoff_2 |
-| Window time | 3,200 cycles at most | 2,796 mean, 3,048 longest (workload) | part_signoff_2 |
+| Window time | 3,200 cycles at most | 2,796 (workload figure), longest window 3,048 | part_signoff_2 |
 | SLVT share | 28 % of cells at most | 25.7 % | checks_1 |
 | IR drop, partition | 1 % (its share of the block's 3 %) | 0.32 % | part_signoff_2 |
 | IR drop, top | 2 % (its share of the block's 3 %) | 1.35 % | top_signoff_1 |
