@@ -26,7 +26,7 @@ R2     24 priors of 7 bits need 168 bits a cycle from two 64-bit macros     high
 R3     A two-round check cache stalls at 4 of 5 round changes               high      minima, index and sign of all six rounds in registers        bench ``FIGURE window_cycles`` at the cap with
                                                                                                                                                    post-processing in every window (workload)
 R4     ``LANES`` above 28 needs two accesses of one bank in a cycle         medium    ``LANES`` is 12, asserted at elaboration; a cycle's columns  elaboration assertion; per-bank port assertion in the
-                                                                                      lie in at most 3 words of 3 banks                            lane array
+                                                                                      lie in at most 2 words of 2 banks                            lane array
 R5     Window load, post-processing and commit between the last posterior   medium    frame and boundary accumulated in every iteration; the       bench ``basic`` run (rounds ahead of pace) reads
        and the next first read miss 24 cycles                                         load is a change of base; the scan overlaps the next window  ``max_turnaround`` <= 24
 R6     A core reset alone restores 8 credits while the neighbor holds 8     high      neighbor reset with ``core_rst_n`` (integration notes);      bench ``core_reset`` and ``credits`` runs

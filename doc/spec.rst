@@ -375,8 +375,9 @@ posterior field holds ``L``, and an edge-sign field holds ``n_e`` in bit
 ``base`` advances by 3 at each window load. 6 x 84 = 504 words fit the
 512 of the four banks.
 
-A cycle's 12 columns start at a multiple of 6, so they lie in at most 3
-consecutive words, which are in 3 different banks. Writes use the
+A cycle's 12 columns start at a multiple of 6, so their first field is
+0, 3 or 6 and they lie in at most 2 consecutive words (6 + 12 = 18
+fields), which are in 2 different banks. Writes use the
 macro's bit mask, so a word shared by two cycles is never read back for
 a merge. Each bank therefore needs at most one read and one write a
 cycle.
@@ -386,8 +387,8 @@ cycle.
 
 Every SRAM read and write is a pipeline stage of its own. In each BP
 cycle the prior memory gives one read, the class memory at most one,
-the edge-sign banks up to 3 reads and 3 writes in different banks, and
-the posterior banks up to 3 writes. The commit's posterior scan uses
+the edge-sign banks up to 2 reads and 2 writes in different banks, and
+the posterior banks up to 2 writes. The commit's posterior scan uses
 the posterior read ports, which BP leaves free. Every bank therefore
 needs at most one read and one write a cycle, within its 128 words.
 
