@@ -62,7 +62,7 @@ floorplan-part: synth-part
 
 place-part: floorplan-part
 	$(call part_run,place,$(PART_BASE) $(PART_DIR)/2_floorplan.odb \
-	    $(PART_FLOW)/place.tcl $(PART_FLOW)/scan_stitch.tcl, \
+	    $(addprefix $(PART_FLOW)/,place.tcl scan_stitch.tcl repair.tcl), \
 	    $(PART_ENV) $(PART_LAYOUT) $(PART_FLOW)/place.tcl)
 
 cts-part: place-part

@@ -72,7 +72,7 @@ floorplan-top: synth-top $(TOP_PART_TARGET)
 	    $(TOP_ENV) $(TOP_LAYOUT) $(TOP_FLOW)/floorplan.tcl)
 
 place-top: floorplan-top
-	$(call top_run,place,$(TOP_BASE) $(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/place.tcl, \
+	$(call top_run,place,$(TOP_BASE) $(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON)/repair.tcl, \
 	    $(TOP_ENV) $(TOP_LAYOUT) $(TOP_FLOW)/place.tcl)
 
 cts-top: place-top

@@ -10,7 +10,7 @@ set_dont_use $slvt_cells
 # then go back to LVT until the share is met, since the repair spends SLVT
 # on area as well as on time. A last round without SLVT and without swaps
 # of threshold mends what the swap broke.
-proc repair_setup_and_hold {setup_margin hold_margin} {
+proc repair_setup {setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
     if {[worst_slack -max] < 0} {
         unset_dont_use $::slvt_cells
@@ -19,6 +19,10 @@ proc repair_setup_and_hold {setup_margin hold_margin} {
         limit_slvt_share $::max_slvt_share
         repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
     }
+}
+
+proc repair_setup_and_hold {setup_margin hold_margin} {
+    repair_setup $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 }
 

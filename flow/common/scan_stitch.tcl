@@ -114,8 +114,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [scan_output_net $block $inst]
     }
 
-    # Last flop to the scan output port: a buffer in front of the port takes
-    # the chain's end as its input, and a tie gives way to it.
+    # Last flop to the scan output port: a buffer or hold buffer in front of
+    # the port takes the chain's end as its input, and a tie gives way to it.
     set out_port [$block findBTerm [format $scan_out_pattern $chain]]
     if {$out_port eq "NULL"} {
         error "no port [format $scan_out_pattern $chain]"
@@ -131,7 +131,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
     }
-    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
         set input [$driver findITerm A]
         $input disconnect
         $input connect $net

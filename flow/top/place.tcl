@@ -19,6 +19,14 @@ buffer_ports
 repair_design
 
 # ---------------------------------------------------------------------------
+# Setup repair with ideal clocks
+# ---------------------------------------------------------------------------
+# Paths are repaired here already, so that placement judges the netlist
+# that the clock tree stage starts from. Hold waits for the tree.
+source $scripts/../common/repair.tcl
+repair_setup $setup_margin
+
+# ---------------------------------------------------------------------------
 # Legalization
 # ---------------------------------------------------------------------------
 detailed_placement
