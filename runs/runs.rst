@@ -29,4 +29,8 @@ swd_part sign-off 2         whole run     +78.4    0      +6.3   --        0    
 swd_top sign-off 1          whole run     +147.9   0      +11.1  --        0    16,472      top_signoff_1.rst
 swd_top sign-off            mutants       --       --     --     --        --   --          top_mutants_1.rst
 swd_part sign-off           mutants       --       --     --     --        --   --          part_mutants_1.rst
+swd_part place repair       3_place       +7.2     0      -6.3   --        --   89,846      place_repair_1.rst
+swd_part place repair       6_final       +59.3    0      +10.3  56        0    96,345      place_repair_1.rst
+swd_top place repair        3_place       -12.6    -17    +20.4  --        --   14,088      place_repair_1.rst
+swd_top place repair        7_eco         +53.2    0      +11.3  --        0    15,611      place_repair_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
