@@ -33,4 +33,8 @@ swd_part place repair       3_place       +7.2     0      -6.3   --        --   
 swd_part place repair       6_final       +59.3    0      +10.3  56        0    96,345      place_repair_1.rst
 swd_top place repair        3_place       -12.6    -17    +20.4  --        --   14,088      place_repair_1.rst
 swd_top place repair        7_eco         +53.2    0      +11.3  --        0    15,611      place_repair_1.rst
+swd_part sign-off 4         whole run     +77.5    0      +9.9   --        0    96,345      part_signoff_3.rst
+swd_part sign-off 5 (PASS)  whole run     +77.5    0      +9.9   --        0    96,345      part_signoff_3.rst
+swd_top sign-off subsets    7_eco         +97.0    0      +10.8  --        --   15,611      top_signoff_2.rst
+both levels, flat           own checks    +39.1    0      +10.3  --        --   400,991     checks_2.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

@@ -1,14 +1,17 @@
 name,figure,value
 swd_part,bench_window_cycles,2796
-swd_part,cell_area_um2,12877.1
+swd_part,cell_area_um2,12977.5
 swd_part,core_area_um2,32261.5
 swd_part,die_area_um2,32261.5
-swd_part,hold_slack_ns,0.006332
+swd_part,excepted_endpoints,0
+swd_part,exceptions,2
+swd_part,hold_slack_ns,0.009922
 swd_part,period_ns,1.111
-swd_part,power_mw,90.6009
-swd_part,setup_slack_ns,0.078386
+swd_part,power_mw,90.5291
+swd_part,setup_slack_ns,0.077508
 swd_part,synth_cells,78049
-swd_part,wire_length_um,832975
+swd_part,timed_endpoints,53548
+swd_part,wire_length_um,832044
 swd_top,bench_window_cycles,2796
 swd_top,cell_area_um2,2959.58
 swd_top,core_area_um2,175054

@@ -11,25 +11,24 @@ partition `swd_part`, each with 11 SRAMs.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS, and each
-has a whole sign-off run on record (`runs/part_signoff_2.rst`,
-`runs/top_signoff_1.rst`) with every miss listed in `signoff/pending`.
-The partition's whole run passed 23 of its 27 checks. The four that read
-its slow-corner constraint audit (sdc, exceptions, clocks and
-constrained) failed on the command's time-out and are run again with
-more time. The top's whole run passed 28 checks. Its gate-level
-simulation failed on a testbench fault, which is fixed, and the rerun
-passes. Its levels check waits for a passing whole run of the partition.
-The project's own checks (floorplan, scan shift, four-state simulation,
-SLVT share, PHY pin IR and flat timing) pass (`runs/checks_1.rst`).
+The partition `swd_part` is signed off: its whole sign-off run ended
+with SIGNOFF PASS (`runs/part_signoff_3.rst`). The top `swd_top` is not
+signed off yet. Its layout changed with setup repair at placement
+(`runs/place_repair_1.rst`), and a subset run of the sign-off command
+on it passed equiv, grid, routing, lvs, ir, slack and electrical; its
+drc check was stopped unfinished at the end of the session
+(`runs/top_signoff_2.rst`). A whole run of the top, whose levels check
+reads the partition's passing run, is the next step. Its last whole run
+(`runs/top_signoff_1.rst`, the layout before the change) passed 28
+checks. The project's own checks (floorplan, scan shift, four-state
+simulation, SLVT share, PHY pin IR and flat timing) pass on the current
+layouts (`runs/checks_2.rst`).
 
-The items that stay open are listed below.
+The items that stay open are listed below and in `signoff/pending`.
 
-- The block is 3.3 times the requirements' size: 393,512 placed cells
+- The block is 3.3 times the requirements' size: 400,991 placed cells
   against about 121,000. The check-state array and its read network set
   the partition's size even at the lowest accepted lane count, 12.
-- The partition's first placement missed the 5 % timing bar (-118 ps).
-  Repair after the clock tree closed it.
 - The die is 1.14 : 1 instead of about 1.2 : 1, because the partition
   outline follows its cell count.
 - A check's stale second minimum stays until its sender updates again
@@ -37,6 +36,9 @@ The items that stay open are listed below.
   listed miss.
 - The testbench's 11 runs take about 90 s of simulation against the
   40 s planned, because nine of them load the whole DEM over APB.
+- The locked size limits (54,000 cells a partition, 26,000 at the top)
+  are twice the requirements' estimates (about 27,000 and 13,000); they
+  are kept as locked.
 
 The RTL is frozen at commit `4f54208`. From there on, an RTL change
 needs a reason from a report, a review finding or a failing test.
@@ -49,22 +51,23 @@ holds the figures of the last recorded sign-off run of each level.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz at SS (1.111 ns) | setup +78.4 ps, hold +6.3 ps | part_signoff_2 |
-| Core clock, top | 900 MHz at SS (1.111 ns) | setup +147.9 ps, hold +11.1 ps | top_signoff_1 |
-| Flat timing, both levels | closed at SS and FF, both modes | setup +61.9 ps (SS), hold +10.8 ps (FF) | checks_1 |
-| Placed cells | about 121,000 | 393,512 (94,260 a partition, 16,472 top) | checks_1 (listed miss) |
-| SRAMs | 44 | 44 | part_signoff_2 |
-| Window time | 3,200 cycles at most | 2,796 (workload figure), longest window 3,048 | part_signoff_2 |
-| SLVT share | 28 % of cells at most | 25.7 % | checks_1 |
-| IR drop, partition | 1 % (its share of the block's 3 %) | 0.32 % | part_signoff_2 |
-| IR drop, top | 2 % (its share of the block's 3 %) | 1.35 % | top_signoff_1 |
-| IR drop at the PHY pins | 2 % | 1.35 % VDD, 1.04 % VSS | checks_1 |
-| Partition utilization | 52 % at the start | 52.5 % core outline, 56.4 % at sign-off | part_signoff_2 |
+| Core clock, partition | 900 MHz at SS (1.111 ns) | setup +77.5 ps, hold +9.9 ps | part_signoff_3 |
+| Core clock, top | 900 MHz at SS (1.111 ns) | setup +97.0 ps, hold +10.8 ps | top_signoff_2 (subset) |
+| Flat timing, both levels | closed at SS and FF, both modes | setup +39.1 ps (SS), hold +10.3 ps (FF) | checks_2 |
+| First placement, both levels | within 5 % of the period (-56 ps) | partition +7.2 ps, top -12.6 ps | place_repair_1 |
+| Placed cells | about 121,000 | 400,991 (96,345 a partition, 15,611 top) | checks_2 (listed miss) |
+| SRAMs | 44 | 44 | part_signoff_3 |
+| Window time | 3,200 cycles at most | 2,796 (workload figure), longest window 3,048 | part_signoff_3 |
+| SLVT share | 28 % of cells at most | 25.7 % | checks_2 |
+| IR drop, partition | 1 % (its share of the block's 3 %) | 0.35 % | part_signoff_3 |
+| IR drop, top | 2 % (its share of the block's 3 %) | passes (ir check) | top_signoff_2 (subset) |
+| IR drop at the PHY pins | 2 % | 1.35 % VDD, 1.04 % VSS | checks_2 |
+| Partition utilization | 52 % at the start | 52.5 % core outline, 56.7 % at sign-off | part_signoff_3 |
 | Die aspect | about 1.2 : 1, wide | 1.14 : 1 (447.4 x 391.2 um) | top_flow_2 (listed miss) |
-| Channels between partitions | 12 um at most | 11.92 um | checks_1 |
-| Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | part_signoff_2, top_signoff_1 |
-| Power (workload, TT) | none stated | partition 90.6 mW, top 55.3 mW (50.1 mW of it the PHY) | part_signoff_2, top_signoff_1 |
-| DRC, LVS | no class beyond a stock block's | pass at both levels | part_signoff_2, top_signoff_1 |
+| Channels between partitions | 12 um at most | 11.92 um | checks_2 |
+| Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | part_signoff_3, top_signoff_1 |
+| Power (workload, TT) | none stated | partition 90.5 mW, top 55.3 mW (50.1 mW of it the PHY, layout before the placement repair) | part_signoff_3, top_signoff_1 |
+| DRC, LVS | no class beyond a stock block's | partition pass; top LVS pass, top DRC not yet judged on the current layout | part_signoff_3, top_signoff_2 |
 
 ## Layout of the repository
 
