@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 32600

@@ -60,3 +60,7 @@ macro_mw.link_phy = 50.0
 [[goal]]
 figure = "bench_window_cycles"
 max = 3200
+
+[[goal]]
+figure = "die_area_um2"
+max = 176000
