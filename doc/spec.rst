@@ -453,23 +453,38 @@ The outline follows from a partition utilization of 52%. Synthesis of
 the partition gives 10,830 um2 of cells beside 5,208 um2 of macros
 (2 x 702.2 + 8 x 280.9 + 1,556.1 um2). The scan swap adds 0.073 um2 to
 each of about 12,400 flip-flops, so 16,940 um2 of cells and macros at
-52.5% need a core of 32,260 um2. At the planned aspect of 1 : 1.045
-this is 175.7 x 183.6 um, in whole sites (0.054 um) and rows (0.270 um).
-The die then takes its width and height from the columns and rows of
-the floorplan, as the table below shows.
+52% need a core of 32,580 um2. The partition's aspect is free, so it is
+chosen to give the die 1.2 : 1 once the PHY column, the channel and the
+spine are added. The core is the die at both levels, and every size is
+a whole number of sites (0.054 um) and rows (0.270 um), as the table
+below shows.
 
-=====================  ==========================================  ===========
-Dimension              Parts                                       Size (um)
-=====================  ==========================================  ===========
-Partition              core at 52.5% utilization                   175.7 x 183.6
-PHY column             8 gap, 60 PHY, 8 halo, 8 strip              84.0
-Die width              PHY column, 2 partitions, 12 um channel     447.4
-Die height             2 partitions, 24 um spine                   391.2
-=====================  ==========================================  ===========
+=====================  ==========================================  =================  =================
+Dimension              Parts                                       Sites x rows       Size (um)
+=====================  ==========================================  =================  =================
+Partition              core at 52.0% utilization                   3,364 x 664        181.656 x 179.280
+PHY column             8 gap, 60 PHY, 8 halo, 8 strip              1,556              84.024
+Channel                between the west and east partitions        222                11.988
+Spine                  between the south and north partitions      89 rows            24.030
+Die width              PHY column, 2 partitions, channel           8,506              459.324
+Die height             2 partitions, spine                         1,417 rows         382.590
+=====================  ==========================================  =================  =================
 
-The die's aspect is therefore 1.14 : 1, against the planned 1.2 : 1,
-because the partition is about 3.5 times the planned cell count and its
-own outline is close to square.
+The die is therefore 175,733 um2 at 1.20 : 1, and the partition
+32,567 um2. The limits are 176,000 and 32,600 um2.
+
+The partition's macros still fit this outline with room to spare. Each
+regfile column stacks four 8.36 x 33.6 um regfiles, 134.4 um of the
+179.28 um height, centered with 22.4 um above and below. The DEM pair
+(2 x 16.72 by 42.0 um) stands back to back at the center of the north
+edge, and the ring (33.25 x 46.8 um) on the south edge east of center.
+The 14 um strip in front of each macro's pin edge is clear of macros and
+logic. The south edge carries the six pin groups at the same shares of
+its width as before, now 181.7 um long, and the spine is unchanged at
+24 um, so the chains, the corrections and the configuration wires cross
+it as before. The floorplan check measures the die area at both levels,
+the top's aspect (accepted from 1.18 to 1.22 : 1) and every rule above
+on the placed design.
 
 10 Size
 =======

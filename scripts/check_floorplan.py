@@ -23,6 +23,9 @@ CHANNEL_MAX = 12.0
 PHY_HALO = 8.0
 PIN_EDGE_CLEAR = 14.0
 CORRIDOR_MARGIN = 0.2
+# The die is about 1.2 : 1 (requirements, floorplan), accepted from 1.18 to
+# 1.22 : 1.
+ASPECT_RANGE = (1.18, 1.22)
 PART_CHAINS = 8
 TOP_CHAINS = 36
 TOLERANCE = 0.002
@@ -110,6 +113,21 @@ def check_layers(design, settings, limits, top):
     wrong = [name for name, layer in supply.items() if layer != supply_layer]
     rule("supply pin layer", bool(supply) and not wrong,
          "no supply pins" if not supply else f"{some(wrong)} off {supply_layer}" if wrong else f"all on {supply_layer}")
+
+
+def check_die(design, limits, top):
+    die = design.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        rule("die area", False, f"limits hold {len(goals)} die_area_um2 goals with a max, 1 expected")
+    else:
+        rule("die area", width * height <= goals[0]["max"],
+             f"{width:.3f} x {height:.3f} um = {width * height:,.0f} um2, at most {goals[0]['max']:,}")
+    if top:
+        aspect = width / height
+        rule("die aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+             f"{aspect:.3f} : 1, accepted {ASPECT_RANGE[0]:g} to {ASPECT_RANGE[1]:g} : 1")
 
 
 def check_chains(design, graph, settings, top):
@@ -380,6 +398,7 @@ def main():
             raise LayoutError(f"no LEF for {some(unknown)}")
         print(f"{arguments.def_file}: {len(design.components)} components, {len(design.ports)} pins")
         check_orientation(design, masters)
+        check_die(design, limits, arguments.level == "top")
         if arguments.level == "part":
             check_partition(design, masters, settings)
         else:

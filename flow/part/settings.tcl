@@ -36,11 +36,13 @@ set macro_row_halo       1.08
 # ---------------------------------------------------------------------------
 # Synthesis gives 10,830 um2 of cells beside 5,208 um2 of macros
 # (2 x 702.2 + 8 x 280.9 + 1,556.1). The scan swap adds 0.073 um2 to each of
-# the 12,400 flops, so 16,940 um2 of cells and macros at 52.5% of the core
-# need 32,260 um2: 175.7 x 183.6 um at the planned 1:1.045. Rows are
-# 0.270 um and sites 0.054 um, and the die is the core.
-set core_rows        680
-set core_sites       3254
+# the 12,400 flops, so 16,940 um2 of cells and macros at 52% of the core
+# need 32,580 um2. The aspect is chosen for the die: 181.656 x 179.280 um
+# (3,364 sites, 664 rows, 32,567 um2) gives, with the PHY column, the
+# channel and the spine, a die of about 1.2 : 1. Rows are 0.270 um and
+# sites 0.054 um, and the die is the core.
+set core_rows        664
+set core_sites       3364
 
 # ---------------------------------------------------------------------------
 # Pins

@@ -6,7 +6,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN swd_part ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 60000 50000 ) ;
+DIEAREA ( 0 0 ) ( 200000 200000 ) ;
 ROW ROW_0 asap7sc7p5t 9000 0 FS DO 900 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 9000 270 N DO 900 BY 1 STEP 54 0 ;
 COMPONENTS 9 ;
