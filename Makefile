@@ -47,13 +47,19 @@ HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff: part top
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/swd_top $(HANDOFF)/swd_part
-	cp $(TOP_DIR)/7_eco.gds $(TOP_DIR)/views/swd_top.lef $(TOP_DIR)/views/swd_top_*.lib \
-	    $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.spef $(HANDOFF)/swd_top/
-	cp constraints/swd_top.sdc constraints/swd_top_func.sdc constraints/swd_top_shift.sdc $(HANDOFF)/swd_top/
-	cp $(PART_DIR)/6_final.gds $(PART_DIR)/views/swd_part.lef $(PART_DIR)/views/swd_part_*.lib \
-	    $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef $(HANDOFF)/swd_part/
-	cp constraints/swd_part.sdc constraints/swd_part_func.sdc constraints/swd_part_shift.sdc $(HANDOFF)/swd_part/
+	mkdir -p $(HANDOFF)/swd_top $(HANDOFF)/swd_part $(HANDOFF)/link_phy
+	cp $(TOP_DIR)/7_eco.gds $(HANDOFF)/swd_top/swd_top.gds
+	cp $(TOP_DIR)/7_eco.v $(HANDOFF)/swd_top/swd_top.v
+	cp $(TOP_DIR)/7_eco.spef $(HANDOFF)/swd_top/swd_top.spef
+	cp $(TOP_DIR)/views/swd_top.lef $(TOP_DIR)/views/swd_top_ss.lib $(TOP_DIR)/views/swd_top_ff.lib $(HANDOFF)/swd_top/
+	cp constraints/swd_top_func.sdc constraints/swd_top_shift.sdc $(HANDOFF)/swd_top/
+	cp $(PART_DIR)/6_final.gds $(HANDOFF)/swd_part/swd_part.gds
+	cp $(PART_DIR)/6_final.v $(HANDOFF)/swd_part/swd_part.v
+	cp $(PART_DIR)/6_final.spef $(HANDOFF)/swd_part/swd_part.spef
+	cp $(PART_DIR)/views/swd_part.lef $(PART_DIR)/views/swd_part_ss.lib $(PART_DIR)/views/swd_part_ff.lib $(HANDOFF)/swd_part/
+	cp constraints/swd_part_func.sdc constraints/swd_part_shift.sdc $(HANDOFF)/swd_part/
+	cp views/link_phy/link_phy.lef views/link_phy/link_phy_ss.lib views/link_phy/link_phy_tt.lib \
+	    views/link_phy/link_phy_ff.lib views/link_phy/link_phy.v $(HANDOFF)/link_phy/
 	cd $(HANDOFF) && sha256sum */* > manifest.sha256
 
 # ---------------------------------------------------------------------------

@@ -21,7 +21,9 @@ sign-off assumes it.
 =======
 
 The hand-off views are built by ``make handoff`` into
-``build/handoff``. They are listed below.
+``build/handoff``, one folder for each block, with a SHA-256 manifest.
+The views of ``swd_top`` are listed below, and ``swd_part`` gets the same
+set under its own name.
 
 ======================  ===========================================  ==========================
 View                    File                                         Made by
@@ -31,11 +33,13 @@ Abstract                ``swd_top.lef``                              abstract wr
 Timing, slow corner     ``swd_top_ss.lib``                           timing model writer
 Timing, fast corner     ``swd_top_ff.lib``                           timing model writer
 Netlist                 ``swd_top.v``                                final layout
-Parasitics              ``swd_top_ss.spef``, ``swd_top_ff.spef``     extraction
+Parasitics              ``swd_top.spef``                             extraction of the final layout
 Constraints             ``swd_top_func.sdc``, ``swd_top_shift.sdc``  ``constraints/``
-PHY views               ``link_phy.lef``, ``link_phy_*.lib``         ``views/link_phy``
-Partition budgets       ``swd_part_budgets.rst``                     flat timing run
+PHY views               ``link_phy.lef``, ``link_phy_*.lib``,        ``views/link_phy``
+                        ``link_phy.v``
 ======================  ===========================================  ==========================
+
+The partition budgets are not yet part of the hand-off.
 
 3 Clocks and resets
 ===================

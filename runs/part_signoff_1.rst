@@ -41,7 +41,7 @@ all-ones start. It was removed, and the gate-level runs were not
 repeated in this session. The rtl check cannot pair 1,457 registers of
 the lane array by name (multi-dimensional arrays and registers behind
 inferred clock gates), and the registers that they feed then differ.
-eqcheck proves the placed netlist equal to the RTL. The mutant survivors
+The equivalence checker proves the placed netlist equal to the RTL. The mutant survivors
 are in ``swd_commit`` (field key), ``swd_part_ctrl`` (window start,
 field count, first window pending), ``swd_window`` (half-load busy),
 ``swd_part`` (turnaround reset value), ``swd_bp_array`` (row write,
