@@ -51,7 +51,8 @@ lassign [lef_size [lindex $macro_lefs 1] $phy_master] phy_width phy_height
 # PHY column holds the 8 um gap to the west edge, the PHY (60 um), its 8 um
 # halo and an 8 um strip in front of the partitions, 84 um in all. Rows from
 # south to north: the south partitions, the spine and the north partitions.
-# With 175.7 x 183.6 um partitions the die is 447.4 x 391.2 um (1.14 : 1).
+# With 181.656 x 179.280 um partitions the die is 459.324 x 382.590 um
+# (1.20 : 1, 175,733 um2).
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
 }
@@ -143,11 +144,10 @@ set bump_pitch       40.0
 set bump_phy_pitch   20.0
 set bump_size        16.0
 
-# Power drawn for the IR estimate, in W. The PHY's figure is its own. A
-# partition's is an estimate until its own run gives one: 11 SRAMs at 3 mW
-# and about 27,000 cells.
+# Power drawn for the IR estimate, in W. The PHY's figure is its own, and a
+# partition's is the 90.5 mW of its own sign-off power analysis.
 set phy_power        0.050
-set part_power       0.060
+set part_power       0.0905
 set supply_slow      0.63
 
 # ---------------------------------------------------------------------------
