@@ -15,6 +15,7 @@ KIT    ?= $(FLOW_HOME)/platforms/asap7
 # clock tree, so the top is checked on its clock tree database.
 PART_PLACED_DEF    ?= $(BUILD)/swd_part/3_place.def
 TOP_PLACED_DEF     ?= $(BUILD)/swd_top/4_cts.def
+PART_FINAL_DEF     ?= $(BUILD)/swd_part/6_final.def
 TOP_FINAL_DEF      ?= $(BUILD)/swd_top/7_eco.def
 PART_SYNTH_NETLIST ?= $(BUILD)/swd_part/synth/swd_part.v
 TOP_SYNTH_NETLIST  ?= $(BUILD)/swd_top/synth/swd_top.v
@@ -50,9 +51,9 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
-        xprop-bad phy-ir slvt flat-timing
+        xprop-bad phy-ir slvt flat-timing check-size check-size-bad
 
-own-checks: check-floorplan scan-shift xprop phy-ir slvt flat-timing
+own-checks: check-floorplan scan-shift xprop phy-ir slvt flat-timing check-size
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules of the placed design
@@ -88,6 +89,25 @@ check-floorplan-bad:
 	    grep -q "^FAIL  $$rule  " $(CHECKS)/floorplan_bad.log || { echo "not caught: $$rule"; exit 1; }; \
 	done < tests/cases/floorplan_bad/expected_failures.txt
 	@echo "bad floorplan rejected on every expected rule"
+
+# ---------------------------------------------------------------------------
+# Placed cells against the size plan
+# ---------------------------------------------------------------------------
+SIZE_BAD = tests/cases/size_bad
+
+check-size: final-part eco-top
+	$(PYTHON) scripts/check_size.py --spec doc/spec.rst --part $(PART_FINAL_DEF) --top $(TOP_FINAL_DEF)
+
+# The bad layouts must fail, and on each rule that they break.
+check-size-bad:
+	mkdir -p $(CHECKS)
+	if $(PYTHON) scripts/check_size.py --spec doc/spec.rst --part $(SIZE_BAD)/swd_part_small.def \
+	    --top $(SIZE_BAD)/swd_top_small.def > $(CHECKS)/size_bad.log; then \
+	    echo "the bad layouts passed"; exit 1; fi
+	while read -r rule; do \
+	    grep -q "^FAIL  $$rule  " $(CHECKS)/size_bad.log || { echo "not caught: $$rule"; exit 1; }; \
+	done < $(SIZE_BAD)/expected_failures.txt
+	@echo "bad layouts rejected on every expected rule"
 
 # ---------------------------------------------------------------------------
 # Cell models
