@@ -45,8 +45,8 @@ R13    About 1,560 SRAM inputs need 50 ps of hold at every corner           medi
                                                                                       allowed
 R14    Four regfiles and the ring on one side need 181 um of a 138 um       medium    each group of four regfiles a full-height column facing the  floorplan check in CI; global route of the floorplan
        partition                                                                      array, ring in the spine-side strip, 14 um clear at pins
-R15    50 mW over the PHY on a 40 um bump grid drops 2.6 to 4% at its pins  medium    20 um bumps over the PHY and halo, closer M8 straps there,   sign-off IR with bump sources; the project's PHY pin
-                                                                                      bump map stated in the integration notes                     IR script
+R15    50 mW over the PHY on a 40 um bump grid drops 2.6 to 4% of 0.70 V    medium    20 um bumps over the PHY and halo, closer M8 straps there,   sign-off IR with bump sources; the project's PHY pin
+       (18 to 28 mV) at its pins                                                      bump map stated in the integration notes                     IR script
 =====  ===================================================================  ========  ===========================================================  ============================================================
 
 2 Review of the revised specification

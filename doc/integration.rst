@@ -70,11 +70,12 @@ Block                    40 um, VDD and VSS interleaved  16 um
 PHY and its halo         20 um                           16 um
 =======================  ==============================  =====================
 
-The IR-drop limit of 3% for each rail is shared as 2% at the top level
-and 1% inside a partition. The PHY's supply pins must see at most 2%
-drop, which is the PHY team's requirement and is reported by the
-project's own script. For the analysis the PHY draws 50 mW from the core
-supply through its own M7 pins, and each SRAM 3 mW.
+The IR-drop limit of 3% of the 0.70 V supply (21 mV) for each rail is
+shared as 2% (14 mV) at the top level and 1% (7 mV) inside a partition.
+The PHY's supply pins must see at most 2% drop (14 mV), which is the PHY
+team's requirement and is reported by the project's own script. For
+the analysis the PHY draws 50 mW from the core supply through its own
+M7 pins, and each SRAM 3 mW.
 
 5 Layers and keep-outs
 ======================
