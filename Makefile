@@ -92,7 +92,8 @@ ci-early: ci-part synth-top
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
 
-ci: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad check-size-bad
+ci: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad check-size-bad \
+    latency latency-bad
 
 # ---------------------------------------------------------------------------
 # Clean

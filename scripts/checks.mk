@@ -51,9 +51,9 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
-        xprop-bad phy-ir slvt flat-timing check-size check-size-bad
+        xprop-bad latency latency-bad phy-ir slvt flat-timing check-size check-size-bad
 
-own-checks: check-floorplan scan-shift xprop phy-ir slvt flat-timing check-size
+own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing check-size
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules of the placed design
@@ -174,6 +174,48 @@ xprop-bad:
 	    echo "the check passed without a core reset"; exit 1; fi
 	grep -q "XPROP FAIL" $(CHECKS)/xprop/bad.log
 	@echo "unknown outputs caught without a core reset"
+
+# ---------------------------------------------------------------------------
+# Fixed latencies at the partition ports
+# ---------------------------------------------------------------------------
+# The sign-off bench may not reach inside the design, so the probe of the
+# partition ports is added here, and every run must print the figures of
+# all four partitions.
+LATENCY_TESTS = workload basic zero gaps regs framer core_reset apb_reset credits unresolved link_gap
+LATENCY_PROBE = tests/latency/swd_tb_latency_probe.sv
+BENCH_FILES   = tb/swd_tb_apb.sv tb/swd_tb_east.sv tb/swd_tb_protocol.sv tb/swd_tb.sv
+
+latency_list = $(PYTHON) scripts/file_list.py $(CHECKS)/latency/bench.f --design $(TOP_DESIGN) --drop $(PHY_VIEW) \
+               models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) $(PHY_MODEL) $(BENCH_FILES) $(LATENCY_PROBE)
+
+# $(call latency_run,TEST,LOG,PLUSARGS)
+latency_run = { cat $(CHECKS)/latency/bench.f; echo +test=$(1); $(foreach arg,$(3),echo $(arg);) } \
+              > $(CHECKS)/latency/$(1).f; $(call simulate,$(CHECKS)/latency/$(1).f,swd_tb,) > $(2) 2>&1
+
+latency:
+	mkdir -p $(CHECKS)/latency
+	$(latency_list)
+	status=0; \
+	for test in $(LATENCY_TESTS); do \
+	    log=$(CHECKS)/latency/$$test.log; \
+	    $(call latency_run,$$test,$$log,) || true; \
+	    figures=$$(grep -c "latency u_part_.*: PHY pins to syn_\* [0-9]" $$log || true); \
+	    if grep -q "^BENCH PASS" $$log && [ "$$figures" -eq 4 ]; then echo "PASS  $$test"; \
+	    else echo "FAIL  $$test: $$figures of 4 partitions measured"; grep "BENCH FAIL\|latency" $$log | head -n 5; status=1; fi; \
+	    grep "latency u_part_" $$log | sed 's/^.*latency /    /'; \
+	done; \
+	exit $$status
+
+# A limit of 2 cycles must fail every partition.
+latency-bad:
+	mkdir -p $(CHECKS)/latency
+	$(latency_list)
+	$(call latency_run,basic,$(CHECKS)/latency/bad.log,+latency_limit=2) || true
+	if grep -q "^BENCH PASS" $(CHECKS)/latency/bad.log; then echo "the bench passed at a limit of 2 cycles"; exit 1; fi
+	for part in u_part_x0 u_part_x1 u_part_z0 u_part_z1; do \
+	    grep -q "$$part: PHY pins to syn_\* in 4 cycles, limit 2" $(CHECKS)/latency/bad.log || { echo "not caught: $$part"; exit 1; }; \
+	done
+	@echo "latency above the limit caught at every partition"
 
 # ---------------------------------------------------------------------------
 # IR drop at the PHY supply pins

@@ -37,6 +37,11 @@ module link_phy (
     end
   end
 
+  // Pin copy for the latency checks
+  always @(rx_valid or rx_tag or rx_data) begin
+    phy_rx_pins = {rx_valid, rx_tag, rx_data};
+  end
+
   // Sideband
   assign status = phy_status_pins;
 

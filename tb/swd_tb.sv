@@ -131,6 +131,11 @@ module swd_tb;
     .core_checks  (core_checks)
   );
 
+  // Latencies at the partition ports
+  always @(posedge core_clk) begin
+    Latency::sample(core_checks && core_rst_n, east_valid, east_data, east_tag, credits_held);
+  end
+
   // =========================================================================
   // Test case data
   // =========================================================================
@@ -1752,6 +1757,7 @@ module swd_tb;
   initial begin
     $timeformat(-9, 3, " ns", 0);
     restart_records();
+    Latency::start();
     start_up();
     note($sformatf("test %s, core clock %0.3f ns", test_name, core_period_ns));
     case (test_name)
@@ -1770,6 +1776,7 @@ module swd_tb;
     endcase
     core_wait(10);
     note($sformatf("test %s done at core cycle %0d", test_name, core_cycle));
+    Latency::report();
     if (Report::errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -29,6 +29,7 @@ package swd_tb_pkg;
   localparam int          EAST_DEPTH       = 8;
   localparam int          WINDOW_LIMIT     = 3200;
   localparam int          TURNAROUND_LIMIT = 24;
+  localparam int          LATENCY_LIMIT    = 4;
   localparam int          LOAD_CYCLES      = 8;
   localparam int          ROUND_PACE       = 1080;
   localparam int          WORKLOAD_ROUNDS  = 18;
@@ -401,6 +402,315 @@ package swd_tb_pkg;
         end
       end
     endtask
+  endclass
+
+  // -------------------------------------------------------------------------
+  // Fixed latencies
+  // -------------------------------------------------------------------------
+
+  localparam string PART_NAMES[PARTITIONS] = '{"u_part_x0", "u_part_x1", "u_part_z0", "u_part_z1"};
+
+  typedef struct {
+    longint unsigned cycle;
+    logic [287:0]    bits;
+  } phy_round_t;
+
+  typedef struct {
+    longint unsigned cycle;
+    logic [127:0]    data;
+    logic            last;
+    int              behind;
+    bit              short_of_credits;
+  } port_beat_t;
+
+  // Copies of the PHY pins and the partition ports
+  phy_word_t    phy_rx_pins;
+  logic         port_syn_valid[PARTITIONS];
+  logic [71:0]  port_syn_data[PARTITIONS];
+  logic         port_cor_valid[PARTITIONS];
+  logic [127:0] port_cor_data[PARTITIONS];
+  logic         port_cor_last[PARTITIONS];
+
+  phy_round_t   rounds_in_flight[PARTITIONS][$];
+  port_beat_t   beats_in_flight[PARTITIONS][$];
+
+  class Latency;
+    static int              probes       = 0;
+    static int              limit        = LATENCY_LIMIT;
+    static int              skewed       = -1;
+    static longint unsigned cycle        = 0;
+    static bit              collecting   = 0;
+    static int              next_index   = 0;
+    static logic            parity       = 1'b0;
+    static logic [255:0]    held_words   = '0;
+    static int              credits_seen[4];
+    static port_beat_t      first_beat[PARTITIONS];
+    static int              rounds[PARTITIONS];
+    static int              round_best[PARTITIONS];
+    static int              round_worst[PARTITIONS];
+    static int              beats[PARTITIONS];
+    static int              beat_best[PARTITIONS];
+    static int              beat_worst[PARTITIONS];
+    static int              longest[PARTITIONS];
+    static int              unhindered[PARTITIONS];
+    static int              waited[PARTITIONS];
+    static int              held_for_credits[PARTITIONS];
+
+    static function int partition_of(string path);
+      for (int start = 0; start + 9 <= path.len(); start++) begin
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          if (path.substr(start, start + 8) == PART_NAMES[partition]) begin
+            return partition;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    // +latency_limit and +latency_skew=NAME exist to show the checks
+    // failing. The skew counts every figure of one partition a cycle short.
+    static function void start();
+      string name;
+      void'($value$plusargs("latency_limit=%d", limit));
+      if ($value$plusargs("latency_skew=%s", name)) begin
+        skewed = partition_of(name);
+      end
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        rounds[partition] = 0;
+        round_best[partition] = 1 << 30;
+        round_worst[partition] = 0;
+        beats[partition] = 0;
+        beat_best[partition] = 1 << 30;
+        beat_worst[partition] = 0;
+        longest[partition] = 0;
+        unhindered[partition] = 0;
+        waited[partition] = 0;
+        held_for_credits[partition] = 0;
+      end
+    endfunction
+
+    static function void forget();
+      collecting = 0;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        rounds_in_flight[partition].delete();
+        beats_in_flight[partition].delete();
+      end
+    endfunction
+
+    static function int measured(int partition, longint unsigned from);
+      return int'(cycle - from) - ((partition == skewed) ? 1 : 0);
+    endfunction
+
+    // Rounds at the PHY pins
+    // Words are held by index and a round completes on an in-order word 4,
+    // as in the framer. A round that the framer dropped because the link
+    // was off stays queued until a later round passes it.
+    static function void phy_word(logic [3:0] tag, logic [63:0] data);
+      phy_round_t round;
+      if (tag[2:0] == 3'd0) begin
+        collecting = 1;
+        next_index = 1;
+        parity = tag[3];
+        held_words[63:0] = data;
+        return;
+      end
+      if (!collecting || int'(tag[2:0]) != next_index || tag[3] != parity) begin
+        collecting = 0;
+        return;
+      end
+      if (next_index < 4) begin
+        held_words[64 * next_index +: 64] = data;
+        next_index++;
+        return;
+      end
+      collecting = 0;
+      round.cycle = cycle;
+      round.bits = {data[31:0], held_words};
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        rounds_in_flight[partition].push_back(round);
+      end
+    endfunction
+
+    static function void round_in(int partition, logic [71:0] detectors);
+      phy_round_t round;
+      int cycles;
+      while (rounds_in_flight[partition].size() > 0) begin
+        round = rounds_in_flight[partition].pop_front();
+        if (round.bits[72 * partition +: 72] === detectors) begin
+          cycles = measured(partition, round.cycle);
+          rounds[partition]++;
+          round_best[partition] = (cycles < round_best[partition]) ? cycles : round_best[partition];
+          round_worst[partition] = (cycles > round_worst[partition]) ? cycles : round_worst[partition];
+          return;
+        end
+      end
+      fail($sformatf("round on the syn_* port of %s matches no round at the PHY pins", PART_NAMES[partition]));
+    endfunction
+
+    // Correction beats
+    static function void beat_in(int partition, logic [127:0] data, logic last);
+      port_beat_t beat;
+      beat.cycle = cycle;
+      beat.data = data;
+      beat.last = last;
+      beat.behind = 0;
+      beat.short_of_credits = 0;
+      beats_in_flight[partition].push_back(beat);
+    endfunction
+
+    // A beat 0 that could leave, 4 cycles after its port, but did not was
+    // held back by a beat leaving before it or by the credits. The merger
+    // sees a spent credit up to two cycles before the neighbor model does,
+    // so a cycle without a beat is put down to the credits when the model
+    // held fewer than 4 in the cycles around it.
+    static function void count_wait(bit east_busy);
+      int fewest;
+      fewest = EAST_DEPTH;
+      foreach (credits_seen[index]) begin
+        fewest = (credits_seen[index] < fewest) ? credits_seen[index] : fewest;
+      end
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        for (int index = 0; index < beats_in_flight[partition].size(); index++) begin
+          if (beats_in_flight[partition][index].last || cycle - beats_in_flight[partition][index].cycle < 4) begin
+            continue;
+          end
+          if (east_busy) begin
+            beats_in_flight[partition][index].behind++;
+          end else if (fewest < 4) begin
+            beats_in_flight[partition][index].short_of_credits = 1;
+          end
+        end
+      end
+    endfunction
+
+    // Beat 1 leaves behind its beat 0 and takes that beat's waits.
+    static function void beat_out(logic [3:0] tag, logic [127:0] data);
+      int partition;
+      int cycles;
+      port_beat_t beat;
+      partition = int'(tag[1:0]);
+      if (beats_in_flight[partition].size() == 0) begin
+        fail($sformatf("beat on east_* from %s that its cor_* port never carried", PART_NAMES[partition]));
+        return;
+      end
+      beat = beats_in_flight[partition].pop_front();
+      if (beat.data !== data || beat.last !== tag[2]) begin
+        fail($sformatf("beat on east_* from %s is not the next beat of its cor_* port", PART_NAMES[partition]));
+        return;
+      end
+      if (!beat.last) begin
+        first_beat[partition] = beat;
+      end
+      cycles = measured(partition, beat.cycle);
+      beats[partition]++;
+      longest[partition] = (cycles > longest[partition]) ? cycles : longest[partition];
+      cycles -= first_beat[partition].behind;
+      if (first_beat[partition].short_of_credits) begin
+        held_for_credits[partition]++;
+      end else begin
+        if (first_beat[partition].behind > 0) begin
+          waited[partition]++;
+        end else begin
+          unhindered[partition]++;
+        end
+        beat_best[partition] = (cycles < beat_best[partition]) ? cycles : beat_best[partition];
+        beat_worst[partition] = (cycles > beat_worst[partition]) ? cycles : beat_worst[partition];
+      end
+    endfunction
+
+    static function void sample(bit armed, logic east_valid, logic [127:0] east_data, logic [3:0] east_tag,
+                                logic [3:0] credits_held);
+      cycle++;
+      for (int index = 3; index > 0; index--) begin
+        credits_seen[index] = credits_seen[index - 1];
+      end
+      credits_seen[0] = int'(credits_held);
+      if (!armed || probes != PARTITIONS) begin
+        forget();
+        return;
+      end
+
+      if (phy_rx_pins.valid === 1'b1) begin
+        phy_word(phy_rx_pins.tag, phy_rx_pins.data);
+      end
+
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (port_syn_valid[partition] === 1'b1) begin
+          round_in(partition, port_syn_data[partition]);
+        end
+        if (port_cor_valid[partition] === 1'b1) begin
+          beat_in(partition, port_cor_data[partition], port_cor_last[partition]);
+        end
+      end
+
+      if (east_valid === 1'b1) begin
+        beat_out(east_tag, east_data);
+      end
+      count_wait(east_valid === 1'b1);
+    endfunction
+
+    static function string span(int count, int best, int worst);
+      if (count == 0) begin
+        return "-";
+      end
+      return (best == worst) ? $sformatf("%0d", worst) : $sformatf("%0d to %0d", best, worst);
+    endfunction
+
+    // Figures and verdict
+    // The sign-off command's bench may not reach inside the design, so the
+    // partition probe is added only in the latency runs. Without it the
+    // checks stand aside.
+    static function void report();
+      int cleared[PARTITIONS];
+      int reference;
+
+      if (probes != PARTITIONS) begin
+        note($sformatf("latency checks off: %0d of %0d partition ports probed", probes, PARTITIONS));
+        return;
+      end
+
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        cleared[partition] = beats[partition] - held_for_credits[partition];
+        note($sformatf("latency %s: PHY pins to syn_* %s cycles over %0d rounds; cor_* to east_* %s cycles over %0d beats (%0d without a wait, %0d behind other beats, %0d held for credits, longest %0d)",
+                       PART_NAMES[partition], span(rounds[partition], round_best[partition], round_worst[partition]),
+                       rounds[partition], span(cleared[partition], beat_best[partition], beat_worst[partition]),
+                       beats[partition], unhindered[partition], waited[partition], held_for_credits[partition],
+                       longest[partition]));
+      end
+
+      // Limit
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (rounds[partition] > 0 && round_worst[partition] > limit) begin
+          fail($sformatf("%s: PHY pins to syn_* in %0d cycles, limit %0d", PART_NAMES[partition], round_worst[partition], limit));
+        end
+        if (cleared[partition] > 0 && beat_worst[partition] > limit) begin
+          fail($sformatf("%s: cor_* to east_* in %0d cycles, limit %0d", PART_NAMES[partition], beat_worst[partition], limit));
+        end
+      end
+
+      // Equal for all partitions
+      for (int partition = 1; partition < PARTITIONS; partition++) begin
+        if (rounds[partition] != rounds[0] || round_best[partition] != round_best[0] || round_worst[partition] != round_worst[0]) begin
+          fail($sformatf("PHY pins to syn_*: %s %0d rounds in %s cycles, %s %0d rounds in %s cycles",
+                         PART_NAMES[0], rounds[0], span(rounds[0], round_best[0], round_worst[0]),
+                         PART_NAMES[partition], rounds[partition],
+                         span(rounds[partition], round_best[partition], round_worst[partition])));
+        end
+      end
+      reference = -1;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (cleared[partition] == 0) begin
+          continue;
+        end
+        if (reference < 0) begin
+          reference = partition;
+        end else if (beat_best[partition] != beat_best[reference] || beat_worst[partition] != beat_worst[reference]) begin
+          fail($sformatf("cor_* to east_*: %s in %s cycles, %s in %s cycles",
+                         PART_NAMES[reference], span(cleared[reference], beat_best[reference], beat_worst[reference]),
+                         PART_NAMES[partition], span(cleared[partition], beat_best[partition], beat_worst[partition])));
+        end
+      end
+    endfunction
   endclass
 
 endpackage
