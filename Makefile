@@ -73,12 +73,13 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff signoff-part signoff-top
 signoff-part: final-part views-part
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/swd_part.toml
 
-signoff-top: final-top signoff-part
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml
+# The top is judged after its hold ECO, on the GDS streamed from it.
+signoff-top: gds-top signoff-part
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) --record signoff/swd_top.toml
 
-signoff: signoff-top own-checks
+signoff: signoff-top own-checks image-part image-top
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -88,7 +89,8 @@ ci-signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --only lock,design,bench,coverage
 
-ci-early: ci-part synth-top
+ci-early: ci-part
+	$(MAKE) synth-top TOP_SYNTH_PART=
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
 

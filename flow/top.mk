@@ -18,6 +18,10 @@ TOP_PART_VIEWS  ?= $(BUILD)/swd_part/views
 TOP_PHY_VIEWS   ?= views/link_phy
 TOP_PART_GDS    ?= $(BUILD)/swd_part/6_final.gds
 TOP_PART_TARGET ?= views-part final-part
+# Synthesis times the partition's ports with its own Liberty view, so the
+# view is built first. An early check sets this empty and times them by
+# estimate.
+TOP_SYNTH_PART  ?= views-part
 TOP_NO_LAYOUT   ?= link_phy
 TOP_DESIGN      ?= design.json
 TOP_RTL          = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
@@ -56,7 +60,7 @@ top: gds-top views-top
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-synth-top:
+synth-top: $(TOP_SYNTH_PART)
 	$(call top_run,synth,tools/synth_top.tcl constraints/swd_top.sdc $(TOP_DESIGN) $(TOP_RTL) \
 	    $(wildcard $(TOP_PART_VIEWS)/swd_part_ss.lib $(TOP_PHY_VIEWS)/link_phy_ss.lib), \
 	    $(TOP_SYNTHESIS) -out $(TOP_DIR)/synth -design $(TOP_DESIGN) \

@@ -151,7 +151,7 @@ scan-shift-top: $(CELL_MODELS) final-part eco-top
 # ---------------------------------------------------------------------------
 # Four-state outputs after reset
 # ---------------------------------------------------------------------------
-xprop: xprop-rtl $(if $(wildcard $(TOP_SYNTH_NETLIST)),xprop-netlist)
+xprop: xprop-rtl xprop-netlist
 
 xprop-rtl:
 	mkdir -p $(CHECKS)/xprop
@@ -159,7 +159,7 @@ xprop-rtl:
 	    models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) $(PHY_MODEL) tests/xprop/xprop_tb.sv
 	$(call logged,$(call simulate,$(CHECKS)/xprop/rtl.f,xprop_tb,),$(CHECKS)/xprop/rtl.log,XPROP PASS)
 
-xprop-netlist: $(CELL_MODELS)
+xprop-netlist: $(CELL_MODELS) synth-part synth-top
 	mkdir -p $(CHECKS)/xprop
 	$(PYTHON) scripts/file_list.py $(CHECKS)/xprop/netlist.f \
 	    $(CELL_MODELS) $(SRAM_MODELS) $(PHY_MODEL) $(PART_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) tests/xprop/xprop_tb.sv
