@@ -26,19 +26,26 @@ layouts (`runs/checks_2.rst`).
 
 The items that stay open are listed below and in `signoff/pending`.
 
-- The block is 3.3 times the requirements' size: 400,991 placed cells
-  against about 121,000. The check-state array and its read network set
-  the partition's size even at the lowest accepted lane count, 12.
-- The die is 1.14 : 1 instead of about 1.2 : 1, because the partition
-  outline follows its cell count.
 - A check's stale second minimum stays until its sender updates again
   (review log, C2). The reference model's `test_stale_minimum` is a
-  listed miss.
-- The testbench's 11 runs take about 90 s of simulation against the
-  40 s planned, because nine of them load the whole DEM over APB.
-- The locked size limits (54,000 cells a partition, 26,000 at the top)
-  are twice the requirements' estimates (about 27,000 and 13,000); they
-  are kept as locked.
+  listed miss: it sends 3 where the true minimum is 8.
+- The continuous integration run took 1,854 s (about 31 minutes) at the
+  last landing, against about 20 minutes.
+- The top's mutant check is not in continuous integration. It takes
+  about 43 minutes alone (2,585 s in `runs/top_mutants_1.rst`), which
+  would double the integration run, so it runs in every whole sign-off
+  run of the top (`make signoff`). The partition's mutants run in
+  integration.
+
+The design also has these limits, which are part of what it does:
+
+- The post-processor pairs defects along time at each check position
+  only. It grows no cluster across checks.
+- The iteration cap is 7 at 12 lanes, the count that fits the window
+  time of 3,200 cycles.
+
+The testbench's 11 runs take 87 to 107 s of simulator time together.
+Nine of them load the whole DEM over APB at 100 MHz, about 44 s in all.
 
 The RTL is frozen at commit `4f54208`. From there on, an RTL change
 needs a reason from a report, a review finding or a failing test.
