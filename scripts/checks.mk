@@ -51,9 +51,10 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
-        xprop-bad latency latency-bad phy-ir slvt flat-timing check-size check-size-bad
+        xprop-bad latency latency-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
+        check-size-bad
 
-own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing check-size
+own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing phy-interface check-size
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules of the placed design
@@ -244,3 +245,44 @@ flat-timing: final-part eco-top
 	    done; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# PHY pin groups in the flat timing
+# ---------------------------------------------------------------------------
+PHY_INSTANCE ?= u_phy
+PHY_VIEWS    ?= views/link_phy
+
+# The PHY launches from an internal clock 150 ps behind its clk pin at SS,
+# which its SS arcs include. The FF arcs take no credit for it, so that hold
+# stays pessimistic.
+PHY_INSERTION_SS ?= 150
+PHY_INSERTION_FF ?= 0
+
+# $(call phy_interface,FOLDER,VIEWS)
+phy_interface = mkdir -p $(1); \
+	status=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        PHY_MODE=$$mode PHY_CORNER=$$corner PHY_INSTANCE=$(PHY_INSTANCE) PHY_VIEWS=$(2) PHY_REPORTS=$(1) \
+	            $(call time_flat,scripts/phy_interface.tcl) > $(1)/$${mode}_$${corner}.log 2>&1 || status=1; \
+	    done; \
+	done; \
+	$(PYTHON) scripts/phy_report.py --folder $(1) --insertion SS=$(PHY_INSERTION_SS) FF=$(PHY_INSERTION_FF) \
+	    > $(1)/phy_interface.txt || status=1; \
+	cat $(1)/phy_interface.txt; \
+	test $$status -eq 0
+
+phy-interface: final-part eco-top
+	$(call phy_interface,$(CHECKS)/phy,$(PHY_VIEWS))
+
+# A PHY whose data arcs take 1300 ps at SS must fail the data setup.
+PHY_BAD = $(CHECKS)/phy/bad
+
+phy-interface-bad: final-part eco-top
+	mkdir -p $(PHY_BAD)/views
+	sed 's/530, 530, 570/1300, 1300, 1340/' $(PHY_VIEWS)/link_phy_ss.lib > $(PHY_BAD)/views/link_phy_ss.lib
+	cp $(PHY_VIEWS)/link_phy_ff.lib $(PHY_BAD)/views/
+	! grep -q '530, 530, 570' $(PHY_BAD)/views/link_phy_ss.lib
+	if ( $(call phy_interface,$(PHY_BAD),$(PHY_BAD)/views) ); then echo "the slow PHY passed"; exit 1; fi
+	grep -q "^FAIL  func SS data: setup slack -" $(PHY_BAD)/phy_interface.txt || { echo "not caught: func SS data setup"; exit 1; }
+	@echo "slow PHY data arcs caught at the data group's setup"
