@@ -473,6 +473,11 @@ Die height             2 partitions, spine                         1,417 rows   
 The die is therefore 175,733 um2 at 1.20 : 1, and the partition
 32,567 um2. The limits are 176,000 and 32,600 um2.
 
+The macro placer puts every block origin on a 0.048 um grid. The west
+partitions therefore start at 84.096 um, and the east partitions at
+277.632 um, 0.036 um short of the east edge. The channel is 11.880 um
+wide in the layout, within the 12 um limit.
+
 The partition's macros still fit this outline with room to spare. Each
 regfile column stacks four 8.36 x 33.6 um regfiles, 134.4 um of the
 179.28 um height, centered with 22.4 um above and below. The DEM pair
