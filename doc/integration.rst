@@ -278,6 +278,28 @@ pins change at any time and enter two-flop synchronizers on
 1,111 ps, and no hold check starts there. The results of each mode and
 corner are listed below.
 
+==========  ======  ======  ===========  ==========  ====================
+Group       Mode    Corner  Setup (ps)   Hold (ps)   Clock-to-out (ps)
+==========  ======  ======  ===========  ==========  ====================
+Receive     func    SS      +333.8       +476.7      380.0 to 381.7
+Receive     func    FF      +911.6       +43.9       70.0
+Receive     shift   SS      +9,222.8     +476.7      380.0 to 381.7
+Receive     shift   FF      +9,800.6     +43.9       70.0
+Config      func    both    no check     no check    no arc
+Config      shift   both    held at 0    held at 0   no arc
+Status      both    SS      +1,084.3     no check    no arc
+Status      both    FF      +1,094.1     no check    no arc
+==========  ======  ======  ===========  ==========  ====================
+
+The clock-to-output is the arc that the timer reads from the PHY's
+views at each pin's load, less the 150 ps insertion at SS. The latest
+configuration pin arrives 739 ps after the ``apb_pclk`` edge at SS in
+``func``. The PHY's ``clk`` pin sees the clock at 471.6 to 532.7 ps at
+SS and 270.2 to 304.5 ps at FF, against 469.8 to 537.2 ps and 270.5 to
+310.0 ps at the receive register. These figures come from
+``make phy-interface`` on the final layouts of commit ``a5d3946``
+(run record "PHY interface timing").
+
 7 Partition budgets
 ===================
 
