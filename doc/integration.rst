@@ -298,7 +298,7 @@ configuration pin arrives 739 ps after the ``apb_pclk`` edge at SS in
 SS and 270.2 to 304.5 ps at FF, against 469.8 to 537.2 ps and 270.5 to
 310.0 ps at the receive register. These figures come from
 ``make phy-interface`` on the final layouts of commit ``a5d3946``
-(run record "PHY interface timing").
+(run record "PHY interface in flat timing").
 
 7 Partition budgets
 ===================
