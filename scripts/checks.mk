@@ -51,9 +51,10 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
-        xprop-bad latency latency-bad phy-ir slvt flat-timing check-size check-size-bad
+        xprop-bad latency latency-bad phy-ir slvt flat-timing check-size check-size-bad \
+        check-liberty check-liberty-bad
 
-own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing check-size
+own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing check-size check-liberty
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules of the placed design
@@ -244,3 +245,47 @@ flat-timing: final-part eco-top
 	    done; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Top Liberty against flat timing
+# ---------------------------------------------------------------------------
+# The tolerance is the hold uncertainty of the specification. A model error
+# within it is covered by the margin that every hold check at the chip
+# carries, and it is about 1% of the block's clock-to-output arcs.
+LIBERTY_TOLERANCE ?= 8
+LIBERTY_DIR        = $(CHECKS)/liberty
+LIBERTY_VIEWS      = $(BUILD)/swd_top/views
+
+$(LIBERTY_DIR)/paths_%.txt: $(PART_NETLIST) $(TOP_NETLIST) $(PART_SPEF) $(TOP_SPEF) scripts/liberty_paths.tcl \
+                            constraints/swd_top.sdc
+	mkdir -p $(@D)
+	FLAT_CORNER=$* LIBERTY_PATHS=$@ $(call time_flat,scripts/liberty_paths.tcl) > $(@D)/paths_$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/paths_$*.log; exit 1; }
+	tail -n 1 $(@D)/paths_$*.log
+
+# $(call liberty_check,SS_LIB,FF_LIB)
+liberty_check = $(PYTHON) scripts/check_liberty.py --sdc constraints/swd_top.sdc --tolerance $(LIBERTY_TOLERANCE) \
+                --liberty SS $(1) --paths SS $(LIBERTY_DIR)/paths_SS.txt \
+                --liberty FF $(2) --paths FF $(LIBERTY_DIR)/paths_FF.txt
+
+check-liberty: views-top final-part $(LIBERTY_DIR)/paths_SS.txt $(LIBERTY_DIR)/paths_FF.txt
+	$(call logged,$(call liberty_check,$(LIBERTY_VIEWS)/swd_top_ss.lib,$(LIBERTY_VIEWS)/swd_top_ff.lib),$(LIBERTY_DIR)/check.log,LIBERTY CHECK PASS)
+
+# The late rising arc of east_valid is made 200 ps faster at SS, and the
+# check must fail on it.
+LIBERTY_BAD = $(LIBERTY_DIR)/swd_top_ss_bad.lib
+
+check-liberty-bad: views-top final-part $(LIBERTY_DIR)/paths_SS.txt $(LIBERTY_DIR)/paths_FF.txt
+	awk -v shift=200 '/pin\("east_valid"\)/ { pin = 1 } \
+	    pin && /cell_rise\(/ && ++rise == 2 { table = 1 } \
+	    table && /"/ { line = $$0; out = ""; \
+	        while (match(line, /-?[0-9][0-9.]*/)) { \
+	            out = out substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) - shift); \
+	            line = substr(line, RSTART + RLENGTH) } \
+	        $$0 = out line; if (/\);/) table = pin = 0 } \
+	    { print }' $(LIBERTY_VIEWS)/swd_top_ss.lib > $(LIBERTY_BAD)
+	if cmp -s $(LIBERTY_BAD) $(LIBERTY_VIEWS)/swd_top_ss.lib; then echo "no arc altered"; exit 1; fi
+	if $(call liberty_check,$(LIBERTY_BAD),$(LIBERTY_VIEWS)/swd_top_ff.lib) > $(LIBERTY_DIR)/bad.log 2>&1; then \
+	    echo "the altered Liberty passed"; exit 1; fi
+	grep '^FAIL  SS  sdc  east_valid core_clk late rise ' $(LIBERTY_DIR)/bad.log || { echo "not caught: east_valid late rise"; exit 1; }
+	@echo "east_valid's late rise arc, 200 ps faster, caught"
