@@ -42,25 +42,102 @@ model-test:
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
+# Everything comes from the signed-off databases: the partition's final
+# stage, the top's ECO stage and both levels' views. HANDOFF_RUN names the
+# sign-off run that judged them.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_LOGS := $(CHECKS)/handoff
+HANDOFF_RUN  ?= runs/clean_signoff_1.rst
+HANDOFF_PHY  := views/link_phy
+MODES        := func shift
 
-.PHONY: handoff
-handoff: part top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/swd_top $(HANDOFF)/swd_part $(HANDOFF)/link_phy
-	cp $(TOP_DIR)/7_eco.gds $(HANDOFF)/swd_top/swd_top.gds
-	cp $(TOP_DIR)/7_eco.v $(HANDOFF)/swd_top/swd_top.v
-	cp $(TOP_DIR)/7_eco.spef $(HANDOFF)/swd_top/swd_top.spef
-	cp $(TOP_DIR)/views/swd_top.lef $(TOP_DIR)/views/swd_top_ss.lib $(TOP_DIR)/views/swd_top_ff.lib $(HANDOFF)/swd_top/
-	cp constraints/swd_top_func.sdc constraints/swd_top_shift.sdc $(HANDOFF)/swd_top/
-	cp $(PART_DIR)/6_final.gds $(HANDOFF)/swd_part/swd_part.gds
-	cp $(PART_DIR)/6_final.v $(HANDOFF)/swd_part/swd_part.v
-	cp $(PART_DIR)/6_final.spef $(HANDOFF)/swd_part/swd_part.spef
-	cp $(PART_DIR)/views/swd_part.lef $(PART_DIR)/views/swd_part_ss.lib $(PART_DIR)/views/swd_part_ff.lib $(HANDOFF)/swd_part/
-	cp constraints/swd_part_func.sdc constraints/swd_part_shift.sdc $(HANDOFF)/swd_part/
-	cp views/link_phy/link_phy.lef views/link_phy/link_phy_ss.lib views/link_phy/link_phy_tt.lib \
-	    views/link_phy/link_phy_ff.lib views/link_phy/link_phy.v $(HANDOFF)/link_phy/
-	cd $(HANDOFF) && sha256sum */* > manifest.sha256
+# $(call handoff_copy,SOURCE,DESTINATION,STAGE)
+handoff_copy = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\n' "$(2)" "$(1)" "$(3)" >> $(HANDOFF_LOGS)/sources.txt
+
+.PHONY: handoff handoff-files handoff-sdc handoff-budgets
+handoff-files: part top
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/swd_top $(HANDOFF)/swd_part $(HANDOFF)/link_phy $(HANDOFF)/budgets $(HANDOFF_LOGS)
+	$(call handoff_copy,$(TOP_DIR)/7_eco.gds,swd_top/swd_top.gds,gds-top)
+	$(call handoff_copy,$(TOP_DIR)/views/swd_top.lef,swd_top/swd_top.lef,views-top)
+	$(call handoff_copy,$(TOP_DIR)/views/swd_top_ss.lib,swd_top/swd_top_ss.lib,views-top)
+	$(call handoff_copy,$(TOP_DIR)/views/swd_top_ff.lib,swd_top/swd_top_ff.lib,views-top)
+	$(call handoff_copy,$(TOP_DIR)/7_eco.v,swd_top/swd_top.v,eco-top)
+	$(call handoff_copy,$(TOP_DIR)/7_eco.spef,swd_top/swd_top_ss.spef,eco-top)
+	$(call handoff_copy,$(TOP_DIR)/7_eco.spef,swd_top/swd_top_ff.spef,eco-top)
+	$(call handoff_copy,$(PART_DIR)/6_final.gds,swd_part/swd_part.gds,final-part)
+	$(call handoff_copy,$(PART_DIR)/views/swd_part.lef,swd_part/swd_part.lef,views-part)
+	$(call handoff_copy,$(PART_DIR)/views/swd_part_ss.lib,swd_part/swd_part_ss.lib,views-part)
+	$(call handoff_copy,$(PART_DIR)/views/swd_part_ff.lib,swd_part/swd_part_ff.lib,views-part)
+	$(call handoff_copy,$(PART_DIR)/6_final.v,swd_part/swd_part.v,final-part)
+	$(call handoff_copy,$(PART_DIR)/6_final.spef,swd_part/swd_part_ss.spef,final-part)
+	$(call handoff_copy,$(PART_DIR)/6_final.spef,swd_part/swd_part_ff.spef,final-part)
+	for view in link_phy.lef link_phy_ss.lib link_phy_tt.lib link_phy_ff.lib link_phy.v; do \
+	    $(call handoff_copy,$(HANDOFF_PHY)/$$view,link_phy/$$view,committed); \
+	done
+
+# $(call handoff_sdc,LEVEL,MODE,STEP,NETLIST,SPEF_SS,SPEF_FF,PART_VIEWS)
+handoff_sdc = SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_STEP=$(3) SDC_FILE=$(HANDOFF)/$(1)/$(1)_$(2).sdc \
+              SDC_NETLIST=$(4) SDC_SPEF_SS=$(5) SDC_SPEF_FF=$(6) SDC_PART_VIEWS=$(7) SDC_PHY_VIEWS=$(HANDOFF_PHY) \
+              SDC_PATHS=$(HANDOFF_LOGS)/$(1)_$(2)_$(3).paths \
+              $(call time_flat,scripts/handoff_sdc.tcl) > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 \
+              || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; exit 1; }
+
+# $(call sdc_write,LEVEL,NETLIST,SPEF,PART_VIEWS) and $(call sdc_read,LEVEL,PART_VIEWS)
+sdc_write = $(call handoff_sdc,$(1),$${mode},write,$(2),$(3),$(3),$(4))
+sdc_read  = $(call handoff_sdc,$(1),$${mode},read,$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/$(1)/$(1)_ss.spef,$(HANDOFF)/$(1)/$(1)_ff.spef,$(2))
+
+# $(call sdc_messages,LOG): warnings and errors while the SDC was read, without file and line
+sdc_messages = sed -n '/^SDC READ BEGIN/,/^SDC READ END/p' $(1) | grep -i 'warning\|error' | sed -E 's/ \S+ line [0-9]+,/,/' | sort -u
+
+# The mode SDCs source a common file and the sign-off helper, so each is
+# written out by the timer on the final netlist instead, with the port
+# delays' reference registers resolved. Each written file is then read
+# alone on the hand-off files and must time the same 200 worst paths a
+# group at both corners, and give the same check_setup report, as its
+# source. Its read must print no message that its source does not.
+handoff-sdc: handoff-files
+	for mode in $(MODES); do \
+	    $(call sdc_write,swd_part,$(PART_DIR)/6_final.v,$(PART_DIR)/6_final.spef,); \
+	    $(call sdc_read,swd_part,); \
+	    $(call sdc_write,swd_top,$(TOP_DIR)/7_eco.v,$(TOP_DIR)/7_eco.spef,$(PART_DIR)/views); \
+	    $(call sdc_read,swd_top,$(HANDOFF)/swd_part); \
+	done
+	for level in swd_part swd_top; do \
+	    for mode in $(MODES); do \
+	        sdc=$(HANDOFF)/$$level/$${level}_$$mode.sdc; log=$(HANDOFF_LOGS)/$${level}_$${mode}_read.log; \
+	        printf '%s\t%s\t%s\n' "$$level/$${level}_$$mode.sdc" "constraints/$${level}_$$mode.sdc" written >> $(HANDOFF_LOGS)/sources.txt; \
+	        if grep -q '^source\|at_mean_arrival' $$sdc; then echo "$$sdc: not stand-alone"; exit 1; fi; \
+	        grep -q '^SDC READ END' $$log || { echo "$$log: read not finished"; exit 1; }; \
+	        extra=$$(comm -23 <($(call sdc_messages,$$log)) <($(call sdc_messages,$${log/_read/_write}))); \
+	        if [ -n "$$extra" ]; then echo "$$sdc: read with messages that its source does not give"; echo "$$extra"; exit 1; fi; \
+	        cmp $(HANDOFF_LOGS)/$${level}_$${mode}_write.paths $(HANDOFF_LOGS)/$${level}_$${mode}_read.paths \
+	            || { echo "$$sdc: times differently from its source"; exit 1; }; \
+	        echo "$$sdc: stand-alone, $$(wc -l < $(HANDOFF_LOGS)/$${level}_$${mode}_read.paths) report lines as its source"; \
+	    done; \
+	done
+
+# Flat timing at the partition pins, one session a mode and corner
+handoff-budgets: handoff-sdc
+	for mode in $(MODES); do \
+	    for corner in SS FF; do \
+	        log=$(HANDOFF_LOGS)/budgets_$${mode}_$${corner}.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner BUDGET_PART_SDC=$(HANDOFF)/swd_part/swd_part_$$mode.sdc \
+	            BUDGET_REPORTS=$(HANDOFF)/budgets $(call time_flat,scripts/part_budgets.tcl) > $$log 2>&1 \
+	            || { tail -n 20 $$log; exit 1; }; \
+	        grep '^BUDGETS' $$log; \
+	    done; \
+	done
+	$(PYTHON) scripts/handoff_index.py budgets --reports $(HANDOFF)/budgets --part-netlist $(HANDOFF)/swd_part/swd_part.v \
+	    --part-sdc $(foreach mode,$(MODES),$(HANDOFF)/swd_part/swd_part_$(mode).sdc) --run $(HANDOFF_RUN) \
+	    --out $(HANDOFF)/budgets/swd_part_budgets.rst
+
+handoff: handoff-budgets
+	$(PYTHON) scripts/handoff_index.py index --handoff $(HANDOFF) --sources $(HANDOFF_LOGS)/sources.txt \
+	    --sdc-logs $(HANDOFF_LOGS) --run $(HANDOFF_RUN) --out $(HANDOFF)/index.rst
+	cd $(HANDOFF) && find . -type f ! -name manifest.sha256 -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > manifest.sha256
+	cd $(HANDOFF) && sha256sum --check --quiet manifest.sha256
+	@echo "hand-off in $(HANDOFF): $$(wc -l < $(HANDOFF)/manifest.sha256) files"
 
 # ---------------------------------------------------------------------------
 # Sign-off
