@@ -37,4 +37,5 @@ swd_part sign-off 4         whole run     +77.5    0      +9.9   --        0    
 swd_part sign-off 5 (PASS)  whole run     +77.5    0      +9.9   --        0    96,345      part_signoff_3.rst
 swd_top sign-off subsets    7_eco         +97.0    0      +10.8  --        --   15,611      top_signoff_2.rst
 both levels, flat           own checks    +39.1    0      +10.3  --        --   400,991     checks_2.rst
+partition boundary, flat    hand-off      +92.2    0      +30.7  --        --   394,587     handoff_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
