@@ -176,7 +176,7 @@ def budgets(arguments):
         rows = []
         for name, (direction, width) in ports.items():
             late = early = None
-            for (copy, port), (kind, latest, earliest, required_late, required_early, _, _) in pins.items():
+            for (copy, port), (_, latest, earliest, required_late, required_early, _, _) in pins.items():
                 if bus(port) != name:
                     continue
                 reference_early, reference_late = references[copy]

@@ -43,9 +43,6 @@ foreach partition {u_part_x0 u_part_x1 u_part_z0 u_part_z1} {
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-# The top's Liberty was written from the flow SDC without input drivers,
-# so the same SDC is read here with writing_views set. Its arcs leave the
-# clock uncertainty out, so it is set to zero here.
 # The model times the reset pins as synchronous inputs of their clocks, so
 # their set_max_delay bound is passed over here to time them alike.
 rename set_max_delay sdc_set_max_delay
@@ -57,6 +54,9 @@ proc set_max_delay {args} {
     uplevel 1 [list sdc_set_max_delay {*}$args]
 }
 
+# The top's Liberty was written from the flow SDC without input drivers,
+# so the same SDC is read here with writing_views set. The model's arcs
+# leave the clock uncertainty out, so it is set to zero.
 set ::clock_tree_built 1
 set writing_views 1
 read_sdc constraints/swd_top.sdc
