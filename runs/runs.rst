@@ -41,4 +41,5 @@ swd_part 1.2 : 1 outline     6_final       +39.6    0      +9.9   105       0   
 swd_top 1.2 : 1 outline      7_eco         +103.8   0      +11.0  --        0    16,915      outline_1.rst
 both levels, bench           latency       --       --     --     --        --   --          latency_checks_1.rst
 PHY interface, flat         own checks    +333.8   0      +43.9  --        --   --          phy_interface_1.rst
+partition boundary, flat    hand-off      +92.2    0      +30.7  --        --   394,587     handoff_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
