@@ -315,9 +315,43 @@ port also carries its boundary slack, the worst slack of the flat paths
 through it. A partition that is built again must keep its port timing
 inside these budgets to keep the assembled block's timing.
 
-The budgets are delivered as ``swd_part_budgets.rst``, together with
-the flat timing report that they were derived from. The budgets are
-listed below by port group and mode.
+The budgets are delivered as ``budgets/swd_part_budgets.rst``,
+together with the flat timing reports that they were derived from. The
+budgets of mode ``func`` are listed below by port, in ps, as the worst
+bit of the four copies at SS, with the worst slack through each port.
+
+==============  ======  ====  ==========  ===========  ==================  =================
+Port            Dir     Bits  Late (ps)   Early (ps)   Setup at SS (ps)    Hold at FF (ps)
+==============  ======  ====  ==========  ===========  ==================  =================
+``syn_data``    input   72    148.1       79.8         +701.0              +54.7
+``syn_round``   input   4     132.7       86.4         +726.9              +61.7
+``syn_valid``   input   1     125.8       98.9         +724.8              +65.8
+``cfg_addr``    input   10    123.7       89.6         +727.4              +59.9
+``cfg_wdata``   input   64    149.3       87.7         +612.6              +57.4
+``cfg_valid``   input   1     130.5       101.9        +558.5              +67.9
+``cfg_ready``   output  1     298.0       43.2         +475.2              +58.3
+``cor_data``    output  128   172.0       -0.9         +710.0              +30.7
+``cor_valid``   output  1     199.6       46.5         +635.9              +48.0
+``cor_last``    output  1     125.8       49.4         +712.5              +42.2
+``cor_credit``  input   1     191.7       105.7        +617.3              +79.8
+``sts_data``    output  64    355.4       -7.5         +423.2              +30.8
+``rst_n``       input   1     121.8       95.9         +630.8              +64.6
+``scan_in``     input   8     679.0       123.8        +170.1              +89.2
+``scan_out``    output  8     716.0       176.1        +92.2               +128.1
+``scan_en``     input   1     held        held         no path             no path
+==============  ======  ====  ==========  ===========  ==================  =================
+
+Every boundary path closes. The worst is +92.2 ps of setup at SS
+(``u_part_z0/scan_out[5]``) and +30.7 ps of hold at FF
+(``u_part_x0/cor_data[118]``). In ``func`` the partition's scan chains
+reach the top's scan ports over wires, and those ports carry the top's
+450 ps delay, so the arrival at ``scan_in`` (679 ps) and the need at
+``scan_out`` (716 ps) lie beyond the partition's 444 ps budget. The
+hold needs at ``cor_data`` and ``sts_data`` lie up to 7.5 ps ahead of
+the partition's zero budget. Flat timing is the judge at these ports.
+In ``shift`` every late figure is within the 4 ns budget. The figures
+come from the hand-off of the final layouts (run record "First
+hand-off, partition budgets and Liberty check").
 
 8 Hand-off
 ==========
@@ -365,10 +399,26 @@ capacitances (2.0 fF on ``clk``, 1.2 fF on ``cfg``), the largest output
 load of 46.08 fF with the SS arc rising to 570 ps there, the output
 transitions and the leakage.
 
-The partition budgets (section 7) and the flat timing report come with
-the views. The manifest (``manifest.sha256``) lists every file with
-its SHA-256 digest, and an index names each file with its view and
-corner.
+Each SDC is written by the timer from the project's mode constraints
+on the final netlist and stands alone. Read alone on the hand-off
+netlist, it times the same paths as the project's constraints. The
+timing models are meant to be used under the SDC's 5% cell derates.
+At the east, APB and scan ports they match flat timing within 2.3 ps at
+every input. Six outputs are modelled faster than flat timing, by up to
+158.4 ps at ``scan_out[35]``, 75.7 ps at ``scan_out[33]``, 72.7 ps at
+``scan_out[32]``, 25.9 ps at ``scan_out[34]``, 8.6 ps at
+``east_data[118]`` and 8.4 ps at ``scan_out[6]``. The model writer
+times an output by its driver's own table and leaves out the driver's
+other loads and its wire, and these six ports share their driver with
+internal fanout. Flat timing must be preferred at these ports, and the
+check ``make check-liberty`` fails on them until each has a driver of
+its own.
+
+The partition budgets (section 7) and their flat timing reports come
+with the views. The manifest (``manifest.sha256``) lists every file
+with its SHA-256 digest, and the index (``index.rst``) names each file
+with its content, the database and stage that it came from, the commit
+and the sign-off run that judged it.
 
 8.2 Estimates
 -------------
