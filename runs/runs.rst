@@ -42,4 +42,7 @@ swd_top 1.2 : 1 outline      7_eco         +103.8   0      +11.0  --        0   
 both levels, bench           latency       --       --     --     --        --   --          latency_checks_1.rst
 PHY interface, flat         own checks    +333.8   0      +43.9  --        --   --          phy_interface_1.rst
 partition boundary, flat    hand-off      +92.2    0      +30.7  --        --   394,587     handoff_1.rst
+swd_part clean (PASS)        whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_1.rst
+swd_top clean (PASS)         whole run     +143.7   0      +9.9   --        0    16,915      clean_signoff_1.rst
+both levels, flat, clean     own checks    +39.6    0      +7.8   --        --   394,587     clean_signoff_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
