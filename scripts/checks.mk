@@ -52,7 +52,7 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
         xprop-bad latency latency-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
-        check-size-bad check-liberty check-liberty-bad
+        check-size-bad check-liberty check-liberty-bad scan-shift-bad phy-ir-bad slvt-bad flat-timing-bad
 
 own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing phy-interface check-size check-liberty
 
@@ -149,6 +149,23 @@ scan-shift-top: $(CELL_MODELS) final-part eco-top
 	    $(CELL_MODELS) $(SRAM_MODELS) $(PHY_MODEL) $(PART_NETLIST) $(TOP_NETLIST) tests/scan/scan_shift_tb.sv
 	$(call logged,$(call simulate_netlist,$(CHECKS)/scan_top/files.f,scan_shift_tb,SCAN_TOP),$(CHECKS)/scan_top/sim.log,SCAN SHIFT PASS)
 
+# The first scan flop of the partition gets its scan enable tied low, so
+# its chain stops shifting there and the check must fail.
+SCAN_BAD = $(CHECKS)/scan_bad
+
+scan-shift-bad: $(CELL_MODELS) final-part
+	mkdir -p $(SCAN_BAD)
+	awk '!done && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1 } { print }' $(PART_NETLIST) > $(SCAN_BAD)/swd_part.v
+	! cmp -s $(SCAN_BAD)/swd_part.v $(PART_NETLIST)
+	$(PYTHON) scripts/scan_chains.py --netlist $(PART_NETLIST) --top swd_part --lef $(KIT_LEFS) $(SRAM_LEFS) \
+	    --chains 8 --svh $(SCAN_BAD)/chains.svh
+	$(PYTHON) scripts/file_list.py $(SCAN_BAD)/files.f --include $(SCAN_BAD) \
+	    $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_BAD)/swd_part.v tests/scan/scan_shift_tb.sv
+	if $(call logged,$(call simulate_netlist,$(SCAN_BAD)/files.f,scan_shift_tb,),$(SCAN_BAD)/sim.log,SCAN SHIFT PASS); then \
+	    echo "the shift passed with a scan enable tied low"; exit 1; fi
+	grep -q "mismatches [1-9]" $(SCAN_BAD)/sim.log
+	@echo "a chain with a scan enable tied low caught"
+
 # ---------------------------------------------------------------------------
 # Four-state outputs after reset
 # ---------------------------------------------------------------------------
@@ -225,11 +242,33 @@ phy-ir:
 	$(PYTHON) scripts/phy_ir.py --power $(IR_FOLDER)/VDD.voltage.csv --ground $(IR_FOLDER)/VSS.voltage.csv \
 	    --def $(TOP_FINAL_DEF) --lef $(PHY_LEF) --instance u_phy --supply $(IR_SUPPLY_V) --limit $(PHY_IR_LIMIT)
 
+# A supply 20 mV low at every VDD terminal must fail the PHY's VDD pins.
+phy-ir-bad:
+	mkdir -p $(CHECKS)/phy_ir_bad
+	awk -F, -v OFS=, 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "Voltage") column = i; print; next } \
+	    { $$column = sprintf("%.6f", $$column - 0.020); print }' $(IR_FOLDER)/VDD.voltage.csv \
+	    > $(CHECKS)/phy_ir_bad/VDD.voltage.csv
+	if $(PYTHON) scripts/phy_ir.py --power $(CHECKS)/phy_ir_bad/VDD.voltage.csv --ground $(IR_FOLDER)/VSS.voltage.csv \
+	    --def $(TOP_FINAL_DEF) --lef $(PHY_LEF) --instance u_phy --supply $(IR_SUPPLY_V) --limit $(PHY_IR_LIMIT) \
+	    > $(CHECKS)/phy_ir_bad/check.log 2>&1; then echo "the low supply passed"; exit 1; fi
+	cat $(CHECKS)/phy_ir_bad/check.log
+	grep -q "^FAIL  power *VDD" $(CHECKS)/phy_ir_bad/check.log
+	@echo "a low VDD at the PHY pins caught"
+
 # ---------------------------------------------------------------------------
 # SLVT share over the block, each partition counted four times
 # ---------------------------------------------------------------------------
 slvt: final-part eco-top
 	$(PYTHON) scripts/slvt_share.py $(PART_NETLIST):4 $(TOP_NETLIST) --limit $(SLVT_LIMIT)
+
+# Every partition cell mapped to SLVT must fail the share.
+slvt-bad: final-part eco-top
+	mkdir -p $(CHECKS)/slvt_bad
+	sed -e 's/_ASAP7_75t_[LR]\b/_ASAP7_75t_SL/g' $(PART_NETLIST) > $(CHECKS)/slvt_bad/swd_part.v
+	if $(PYTHON) scripts/slvt_share.py $(CHECKS)/slvt_bad/swd_part.v:4 $(TOP_NETLIST) --limit $(SLVT_LIMIT) \
+	    > $(CHECKS)/slvt_bad/check.log 2>&1; then echo "the SLVT netlist passed"; exit 1; fi
+	cat $(CHECKS)/slvt_bad/check.log
+	@echo "an SLVT partition caught"
 
 # ---------------------------------------------------------------------------
 # Flat timing of both levels with extracted parasitics
@@ -245,6 +284,18 @@ flat-timing: final-part eco-top
 	    done; \
 	done; \
 	exit $$status
+
+# A core clock of 700 ps must fail setup in func at SS.
+flat-timing-bad: final-part eco-top
+	mkdir -p $(CHECKS)/flat_bad
+	sed 's/^set core_period 1111$$/set core_period 700/' constraints/swd_top_func.sdc > $(CHECKS)/flat_bad/func.sdc
+	grep -q "^set core_period 700$$" $(CHECKS)/flat_bad/func.sdc
+	if FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(CHECKS)/flat_bad/func.sdc FLAT_REPORTS=$(CHECKS)/flat_bad \
+	    $(call time_flat,scripts/flat_timing.tcl) > $(CHECKS)/flat_bad/func_SS.log 2>&1; then \
+	    echo "flat timing passed at 700 ps"; exit 1; fi
+	grep "^FLAT" $(CHECKS)/flat_bad/func_SS.log
+	grep -q "^FLAT func SS: FAIL" $(CHECKS)/flat_bad/func_SS.log
+	@echo "a 700 ps core clock caught"
 
 # ---------------------------------------------------------------------------
 # PHY pin groups in the flat timing

@@ -47,7 +47,12 @@ foreach partition {u_part_x0 u_part_x1 u_part_z0 u_part_z1} {
 # ---------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc constraints/swd_top_$mode.sdc
+# FLAT_SDC replaces the mode's file, for the check's bad case.
+set sdc_file constraints/swd_top_$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+    set sdc_file $::env(FLAT_SDC)
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
