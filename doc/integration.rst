@@ -229,6 +229,18 @@ terminals of the PHY's M7 straps by the project's own check
 (``make phy-ir``), which takes the worst terminal of each rail. The
 drop measured at the PHY's supply pins is listed below.
 
+======  ===============  ===========  =================  ===============
+Rail    Worst terminal   Drop (mV)    Share of 0.70 V    Limit
+======  ===============  ===========  =================  ===============
+VDD     35.50, 191.32    5.82         0.83%              14 mV (2%)
+VSS     40.50, 191.32    9.56         1.37%              14 mV (2%)
+======  ===============  ===========  =================  ===============
+
+The figures come from the top's sign-off IR solution of the run record
+"Sign-off of both levels from an empty build folder". The worst drop of
+the top as a whole is 10.05 mV (1.44%), and of a partition 2.78 mV
+(0.40%). They rest on the estimated SRAM and PHY power of section 8.2.
+
 5 PHY keep-out
 ==============
 
