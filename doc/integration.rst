@@ -230,7 +230,7 @@ terminals of the PHY's M7 straps by the project's own check
 drop measured at the PHY's supply pins is listed below.
 
 ======  ===============  ===========  =================  ===============
-Rail    Worst terminal   Drop (mV)    Share of 0.70 V    Limit
+Rail    Terminal (um)    Drop (mV)    Share of 0.70 V    Limit
 ======  ===============  ===========  =================  ===============
 VDD     35.50, 191.32    5.82         0.83%              14 mV (2%)
 VSS     40.50, 191.32    9.56         1.37%              14 mV (2%)
