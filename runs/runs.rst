@@ -45,4 +45,5 @@ partition boundary, flat    hand-off      +92.2    0      +30.7  --        --   
 swd_part clean (PASS)        whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_1.rst
 swd_top clean (PASS)         whole run     +143.7   0      +9.9   --        0    16,915      clean_signoff_1.rst
 both levels, flat, clean     own checks    +39.6    0      +7.8   --        --   394,587     clean_signoff_1.rst
+release 1.0                  own checks    +39.6    0      +7.8   --        --   394,587     release_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

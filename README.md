@@ -11,7 +11,8 @@ partition `swd_part`, each with 11 SRAMs.
 
 ## Status
 
-This is release 1.0, and the block is signed off. From an empty build
+This is release 1.0 (commit `16593a2`), and the block is signed off.
+From an empty build
 folder at commit `a5d3946`, one `make signoff` built both levels and
 ended with SIGNOFF PASS at `swd_part` (28 checks) and at `swd_top` (30
 checks, DRC and LVS included), and every own check that it ran passed
