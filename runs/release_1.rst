@@ -27,8 +27,9 @@ local change, on the build folder of that run:
 - Every ``-bad`` target ran once.
 
 The run started at 17:51:30 and ended at 17:59:30. The sign-off
-command's release bars (``signoff run --release``) were not applied,
-because they fail while the open items of ``signoff/pending`` stand.
+command's release bars were not applied: ``signoff run --release``
+fails on any open item, so it was not run while the items of
+``signoff/pending`` stand.
 
 2 Own checks
 ============

@@ -12,17 +12,17 @@ partition `swd_part`, each with 11 SRAMs.
 ## Status
 
 This is release 1.0 (commit `16593a2`), and the block is signed off.
-From an empty build
-folder at commit `a5d3946`, one `make signoff` built both levels and
-ended with SIGNOFF PASS at `swd_part` (28 checks) and at `swd_top` (30
-checks, DRC and LVS included), and every own check that it ran passed
-(`runs/clean_signoff_1.rst`). The release commit changes nothing that a
-level's build reads, so that run stands for the release. The own checks
-and the hand-off were run again on its layouts at the release commit
-(`runs/release_1.rst`). There the Liberty check added since fails at six
-output ports of the top's timing model, an open item below. The sign-off
-command's release bars (`signoff run --release`) were not applied,
-because they fail while the open items of `signoff/pending` stand.
+From an empty build folder at commit `a5d3946`, one `make signoff` built
+both levels and ended with SIGNOFF PASS at `swd_part` (28 checks) and at
+`swd_top` (30 checks, DRC and LVS included), and every own check that it
+ran passed (`runs/clean_signoff_1.rst`). The release commit changes
+nothing that a level's build reads, so that run stands for the release.
+The own checks and the hand-off were run again on its layouts at the
+release commit (`runs/release_1.rst`). There the Liberty check added
+since fails at six output ports of the top's timing model, an open item
+below. The sign-off command's release bars were not applied: `signoff
+run --release` fails on any open item, so it was not run while the items
+of `signoff/pending` stand.
 
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
