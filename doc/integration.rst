@@ -421,10 +421,13 @@ every input. Six outputs are modelled faster than flat timing, by up to
 ``scan_out[32]``, 25.9 ps at ``scan_out[34]``, 8.6 ps at
 ``east_data[118]`` and 8.4 ps at ``scan_out[6]``. The model writer
 times an output by its driver's own table and leaves out the driver's
-other loads and its wire, and these six ports share their driver with
-internal fanout. Flat timing must be preferred at these ports, and the
-check ``make check-liberty`` fails on them until each has a driver of
-its own.
+other loads and its wire. The top's scan outputs 32 to 35 share their
+driver, the last flop of a chain, with internal fanout, because the
+chains are joined to them after the port buffers are placed.
+``scan_out[6]`` and ``east_data[118]`` have port buffers of their own,
+and the cause of their smaller error was not traced. Flat timing must
+be preferred at these six ports, and the check ``make check-liberty``
+fails on them.
 
 The partition budgets (section 7) and their flat timing reports come
 with the views. The manifest (``manifest.sha256``) lists every file

@@ -59,11 +59,16 @@ The Liberty check printed these lines among others::
     LIBERTY CHECK FAIL: 69 faults beyond 8 ps
 
 The timing model writer times an output by its driver's own table and
-leaves out the driver's other loads and its wire. The six ports share
-their driver with internal fanout, because the scan outputs were joined
-to their chains after the port buffers were placed. The fix is a buffer
-of its own on each of these ports, which changes the top's layout and
-needs new sign-off runs. The item stays open in ``signoff/pending``
+leaves out the driver's other loads and its wire. The top's
+``scan_out[32]`` to ``scan_out[35]`` are assigned straight from the last
+flop of their chains in the netlist (``assign scan_out[35] = _05574_``),
+because the chains are joined to them after the port buffers are
+placed, so they share that flop's output with its internal fanout. The
+fix is a buffer of its own on each of them, which changes the top's
+layout and needs new sign-off runs. ``scan_out[6]`` and
+``east_data[118]`` are driven by port buffers of their own
+(``output2623``, ``output2482``) and are 8.4 and 8.6 ps off, just over
+the tolerance; that cause was not traced. The item stays open in ``signoff/pending``
 (``liberty_ports``), and the integration notes tell the reader to take
 flat timing at these ports.
 

@@ -77,10 +77,14 @@ These items stay open. The first two are listed in `signoff/pending`.
   listed miss: it sends 3 where the true minimum is 8.
 - The top's Liberty models six outputs faster than flat timing, by up to
   158.4 ps at `scan_out[35]` (also `scan_out[32]` to `scan_out[34]`,
-  `scan_out[6]` and `east_data[118]`, tolerance 8 ps). The timing model
-  writer leaves out the rest of a driver's net, and these ports share
-  their driver with internal fanout. `make check-liberty` fails on them;
-  a buffer for each port changes the layout and needs new sign-off runs.
+  `scan_out[6]` and `east_data[118]`, tolerance 8 ps). The top's scan
+  outputs 32 to 35 are joined to their chains' last flops after the port
+  buffers are placed, so each shares its driver with internal fanout,
+  which the timing model writer leaves out with the driver's wire. A
+  buffer of their own changes the layout and needs new sign-off runs.
+  `scan_out[6]` and `east_data[118]` have port buffers of their own and
+  are 8.4 and 8.6 ps off; that cause was not traced. `make
+  check-liberty` fails on all six.
 - The top's mutant check is not in continuous integration. It takes
   2,147 s alone, which would double the integration run, so it runs in
   every whole sign-off run of the top (`make signoff`). The partition's
