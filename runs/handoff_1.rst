@@ -111,9 +111,11 @@ The top's four scan outputs are taken off nets that also feed functional
 loads (``u_apb_reset_sync.reset_n`` drives scan_out[35] through
 ``load_slew3211``, which carries 40.1 fF and a 98 ps wire to the port).
 east_data[118] is driven by a weak HB1xp67 cell whose 0.9 fF of wire the
-model leaves out. A dedicated port buffer on each of these outputs would
-bring the model within the tolerance. The layouts are frozen, so the
-failure stands.
+model leaves out. A port buffer of their own would take the functional
+loads off the four scan outputs' modelled nets; it was not tried.
+east_data[118] and scan_out[6] already have one, so their smaller error
+would remain. A layout change needs new sign-off runs, so the failure
+stands as an open item.
 
 With east_valid's late rise arc made 200 ps faster, the check failed on
 exactly that arc::
