@@ -102,8 +102,9 @@ C1     A column retired at the window move leaves its edge sign and its     high
                                                                                       retired sender's ``min2`` remains, as in C2                 bench records against the model
 C2     Two minima with one index keep a stale ``min2`` once its sender's    medium    none: still open and listed, as N8                          model ``test_stale_minimum``, a listed miss that fails on
        message grows, so messages stay too weak                                                                                                   the design as it stands
-C3     The check-state array and its read network alone exceed the          high      none: still open and listed, as N2 (size target missed)     partition synthesis and placement counts (run records)
-       partition's cell budget at 12 lanes
+C3     The check-state array and its read network alone exceed the          high      the size plan is derived again from the synthesis           ``make check-size`` on the layouts of the clean sign-off
+       partition's cell budget at 12 lanes                                            hierarchy (datasheet, section 10), and placed cells         run (run record "Sign-off of both levels from an empty
+                                                                                      are held to it within 10%                                   build folder")
 C4     After a link disable between rounds, or 16 lost rounds, the next     high      fixed: the round number skips by the rounds missed, at      bench ``link_gap``; model ``test_framer_gaps``
        round number reads as consecutive and a window joins unrelated                 least one after a link disable and at most 14
        rounds
@@ -121,7 +122,7 @@ but the model's single-fault test then miscorrected a data fault of round
 1 that the current rule corrects, so the current rule was kept and C2
 stays open.
 
-Three weaknesses remain beside C2 and C3. Two whole rounds lost in a
+Three weaknesses remain beside C2. Two whole rounds lost in a
 row are not seen by the framer, because the word tag carries one parity
 bit, so such a loss joins rounds in a window. The minima that a retired
 column sent as ``min2`` stay in the kept checks after the move (C1). A

@@ -104,6 +104,13 @@ These items stay open. The first two are listed in `signoff/pending`.
   pin capacitances, load limit, transitions and leakage are the
   project's own until the PHY team delivers its views.
 
+- Two whole rounds lost in a row are not seen by the framer, because
+  the word tag carries one parity bit, so such a loss joins rounds in a
+  window. The minima that a retired column sent as `min2` stay in the
+  kept checks after a window move. A round that shows a gap while slots
+  0 to 2 load is dropped, and no bench run checks that drop (review
+  log, C1 and the weaknesses beside C2).
+
 The design also has these limits, which are part of what it does:
 
 - The post-processor pairs defects along time at each check position
