@@ -59,7 +59,7 @@ shares are of the 0.70 V typical supply at which sign-off solves IR.
 | Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | clean_signoff_1 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_1 |
 | DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_1 |
-| Continuous integration | about 20 minutes | 1,117 s | clean_signoff_1 |
+| Continuous integration | about 20 minutes | 1,117 s and 1,283 s in two runs | clean_signoff_1 |
 
 The requirements' cell counts were estimates made before the design.
 The check-state array, its read and update networks and the buffers
