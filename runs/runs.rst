@@ -37,13 +37,13 @@ swd_part sign-off 4         whole run     +77.5    0      +9.9   --        0    
 swd_part sign-off 5 (PASS)  whole run     +77.5    0      +9.9   --        0    96,345      part_signoff_3.rst
 swd_top sign-off subsets    7_eco         +97.0    0      +10.8  --        --   15,611      top_signoff_2.rst
 both levels, flat           own checks    +39.1    0      +10.3  --        --   400,991     checks_2.rst
-swd_part 1.2 : 1 outline     6_final       +39.6    0      +9.9   105       0    94,418      outline_1.rst
-swd_top 1.2 : 1 outline      7_eco         +103.8   0      +11.0  --        0    16,915      outline_1.rst
-both levels, bench           latency       --       --     --     --        --   --          latency_checks_1.rst
+swd_part 1.2 : 1 outline    6_final       +39.6    0      +9.9   105       0    94,418      outline_1.rst
+swd_top 1.2 : 1 outline     7_eco         +103.8   0      +11.0  --        0    16,915      outline_1.rst
+both levels, bench          latency       --       --     --     --        --   --          latency_checks_1.rst
 PHY interface, flat         own checks    +333.8   0      +43.9  --        --   --          phy_interface_1.rst
 partition boundary, flat    hand-off      +92.2    0      +30.7  --        --   394,587     handoff_1.rst
-swd_part clean (PASS)        whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_1.rst
-swd_top clean (PASS)         whole run     +143.7   0      +9.9   --        0    16,915      clean_signoff_1.rst
-both levels, flat, clean     own checks    +39.6    0      +7.8   --        --   394,587     clean_signoff_1.rst
-release 1.0                  own checks    +39.6    0      +7.8   --        --   394,587     release_1.rst
+swd_part clean (PASS)       whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_1.rst
+swd_top clean (PASS)        whole run     +143.7   0      +9.9   --        0    16,915      clean_signoff_1.rst
+both levels, flat, clean    own checks    +39.6    0      +7.8   --        --   394,587     clean_signoff_1.rst
+release 1.0                 own checks    +39.6    0      +7.8   --        --   394,587     release_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

@@ -2,9 +2,9 @@
 .. top_signoff_1.rst  First whole sign-off run of swd_top
 .. ---------------------------------------------------------------------------
 
-============================
+=============================
 First sign-off run of swd_top
-============================
+=============================
 
 ``signoff run signoff/swd_top.toml --record -j 4`` ran on the 7_eco
 layout that ``make top`` rebuilt from commit ``b09aa65``, with the
