@@ -15,7 +15,21 @@ global_placement -timing_driven -density $place_density
 # Port buffers and electrical repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
+
+# Output port buffers keep their cell. Setup repair sizes every cell of the
+# paths that meet for area as well, and took these down to the smallest
+# buffer, whose wire to the pin the timing model then leaves out.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 repair_design
 
 # ---------------------------------------------------------------------------

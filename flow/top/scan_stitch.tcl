@@ -166,7 +166,8 @@ foreach chain_set $scan_chain_sets {
             set net [scan_output_net $block $inst]
         }
 
-        # Last flop to the scan output port, in place of its tie
+        # Last flop to the scan output port, in place of its tie, through a
+        # port buffer
         set out_port [$block findBTerm [format $scan_out_pattern $chain]]
         if {$out_port eq "NULL"} {
             error "no port [format $scan_out_pattern $chain]"
@@ -195,7 +196,22 @@ foreach chain_set $scan_chain_sets {
                 odb::dbNet_destroy $port_net
             }
         }
-        $out_port connect $net
+        # The port gets a buffer of its own at its pin, so that the last
+        # flop's other loads and its wire stay off the port's net, which
+        # the timing model leaves out.
+        set box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set port_name [$out_port getName]
+        if {[$block findNet $port_name] ne "NULL"} {
+            set port_name "${port_name}_port"
+        }
+        set out_net [odb::dbNet_create $block $port_name]
+        [$buffer findITerm Y] connect $out_net
+        $out_port connect $out_net
+        $buffer setDoNotTouch 1
         lappend lengths "$chain:[llength $order]"
         lappend chain_report "chain $chain [format $scan_in_pattern $chain] [format $scan_out_pattern $chain] [llength $order]"
         foreach inst $order {

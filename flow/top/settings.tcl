@@ -180,6 +180,13 @@ set scan_first_stages {*first_stage*}
 # ---------------------------------------------------------------------------
 set place_density    0.55
 
+# Every output port gets a buffer of its own next to its pin, the scan
+# outputs of the top's chains too. The timing model leaves out the wire
+# between the last cell and the pin, so that wire is kept short and its
+# driver strong. The smallest buffer, which buffer_ports takes by default,
+# put the model up to 8.6 ps off at an east output (release run 1).
+set port_buffer      BUFx4_ASAP7_75t_L
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
