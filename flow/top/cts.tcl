@@ -25,6 +25,13 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 source $scripts/scan_stitch.tcl
 
+# The chain ends' port buffers are made legal and then stay, as the other
+# port buffers do since placement.
+detailed_placement
+foreach inst $scan_port_buffers {
+    $inst setPlacementStatus LOCKED
+}
+
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
 read_sdc $sdc_file

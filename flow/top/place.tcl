@@ -17,9 +17,12 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
-# Output port buffers keep their cell. Setup repair sizes every cell of the
-# paths that meet for area as well, and took these down to the smallest
-# buffer, whose wire to the pin the timing model then leaves out.
+# Output port buffers keep their cell and, once legal, their place. Setup
+# repair sizes every cell of the paths that meet for area as well, and took
+# these down to the smallest buffer; the hold buffers of the next stage
+# pushed the scan outputs' buffers up to 43 um from their pins. The timing
+# model leaves out that wire.
+set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
         continue
@@ -27,6 +30,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $port_buffer} {
             [$iterm getInst] setDoNotTouch 1
+            lappend port_buffers [$iterm getInst]
         }
     }
 }
@@ -45,6 +49,9 @@ repair_setup $setup_margin
 # ---------------------------------------------------------------------------
 detailed_placement
 check_placement
+foreach inst $port_buffers {
+    $inst setPlacementStatus LOCKED
+}
 
 # ---------------------------------------------------------------------------
 # Reports and database

@@ -73,6 +73,7 @@ proc scan_output_net {block inst} {
 # Chains
 # ---------------------------------------------------------------------------
 set lengths {}
+set scan_port_buffers {}
 set chain_report {}
 foreach chain_set $scan_chain_sets {
     lassign $chain_set clock first_chain chain_count
@@ -212,6 +213,7 @@ foreach chain_set $scan_chain_sets {
         [$buffer findITerm Y] connect $out_net
         $out_port connect $out_net
         $buffer setDoNotTouch 1
+        lappend scan_port_buffers $buffer
         lappend lengths "$chain:[llength $order]"
         lappend chain_report "chain $chain [format $scan_in_pattern $chain] [format $scan_out_pattern $chain] [llength $order]"
         foreach inst $order {
