@@ -46,4 +46,7 @@ swd_part clean (PASS)       whole run     +56.4    0      +9.2   --        0    
 swd_top clean (PASS)        whole run     +143.7   0      +9.9   --        0    16,915      clean_signoff_1.rst
 both levels, flat, clean    own checks    +39.6    0      +7.8   --        --   394,587     clean_signoff_1.rst
 release 1.0                 own checks    +39.6    0      +7.8   --        --   394,587     release_1.rst
+swd_top port buffers 1      7_eco         +109.8   0      +11.3  --        --   --          port_buffers_1.rst
+swd_top port buffers 2      7_eco         +88.7    0      +11.4  --        --   --          port_buffers_1.rst
+swd_top port buffers 3      7_eco         +95.9    0      +11.0  --        0    16,809      port_buffers_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
