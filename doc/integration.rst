@@ -237,7 +237,7 @@ VSS     40.50, 191.32    9.56         1.37%              14 mV (2%)
 ======  ===============  ===========  =================  ===============
 
 The figures come from the top's sign-off IR solution of the run record
-"Sign-off of both levels from an empty build folder". The worst drop of
+"Sign-off of both levels from an empty build folder, second run". The worst drop of
 the top as a whole is 10.05 mV (1.44%), and of a partition 2.78 mV
 (0.40%). They rest on the estimated SRAM and PHY power of section 8.2.
 
@@ -293,24 +293,26 @@ corner are listed below.
 ==========  ======  ======  ===========  ==========  ====================
 Group       Mode    Corner  Setup (ps)   Hold (ps)   Clock-to-out (ps)
 ==========  ======  ======  ===========  ==========  ====================
-Receive     func    SS      +333.8       +476.7      380.0 to 381.7
-Receive     func    FF      +911.6       +43.9       70.0
-Receive     shift   SS      +9,222.8     +476.7      380.0 to 381.7
-Receive     shift   FF      +9,800.6     +43.9       70.0
+Receive     func    SS      +336.9       +464.2      380.0 to 382.3
+Receive     func    FF      +919.8       +36.1       70.0
+Receive     shift   SS      +9,225.9     +464.2      380.0 to 382.3
+Receive     shift   FF      +9,808.8     +36.1       70.0
 Config      func    both    no check     no check    no arc
 Config      shift   both    held at 0    held at 0   no arc
-Status      both    SS      +1,084.3     no check    no arc
-Status      both    FF      +1,094.1     no check    no arc
+Status      both    SS      +1,084.5     no check    no arc
+Status      both    FF      +1,094.4     no check    no arc
 ==========  ======  ======  ===========  ==========  ====================
 
 The clock-to-output is the arc that the timer reads from the PHY's
 views at each pin's load, less the 150 ps insertion at SS. The latest
-configuration pin arrives 739 ps after the ``apb_pclk`` edge at SS in
-``func``. The PHY's ``clk`` pin sees the clock at 471.6 to 532.7 ps at
-SS and 270.2 to 304.5 ps at FF, against 469.8 to 537.2 ps and 270.5 to
-310.0 ps at the receive register. These figures come from
-``make phy-interface`` on the final layouts of commit ``a5d3946``
-(run record "PHY interface in flat timing").
+configuration pin arrives 722 ps after the ``apb_pclk`` edge at SS in
+``func``. The PHY's ``clk`` pin sees the clock at 479.8 to 538.3 ps at
+SS and 272.9 to 305.8 ps at FF, against 479.2 to 552.8 ps and 274.9 to
+322.9 ps at the receive register. These figures come from
+``make phy-interface`` on the final layouts of commit ``1f716fa``
+(run record "Sign-off of both levels from an empty build folder, second
+run"); the first figures are in the record "PHY interface in flat
+timing".
 
 7 Partition budgets
 ===================
@@ -335,35 +337,36 @@ bit of the four copies at SS, with the worst slack through each port.
 ==============  ======  ====  ==========  ===========  ==================  =================
 Port            Dir     Bits  Late (ps)   Early (ps)   Setup at SS (ps)    Hold at FF (ps)
 ==============  ======  ====  ==========  ===========  ==================  =================
-``syn_data``    input   72    148.1       79.8         +701.0              +54.7
-``syn_round``   input   4     132.7       86.4         +726.9              +61.7
-``syn_valid``   input   1     125.8       98.9         +724.8              +65.8
-``cfg_addr``    input   10    123.7       89.6         +727.4              +59.9
-``cfg_wdata``   input   64    149.3       87.7         +612.6              +57.4
-``cfg_valid``   input   1     130.5       101.9        +558.5              +67.9
-``cfg_ready``   output  1     298.0       43.2         +475.2              +58.3
-``cor_data``    output  128   172.0       -0.9         +710.0              +30.7
-``cor_valid``   output  1     199.6       46.5         +635.9              +48.0
-``cor_last``    output  1     125.8       49.4         +712.5              +42.2
-``cor_credit``  input   1     191.7       105.7        +617.3              +79.8
-``sts_data``    output  64    355.4       -7.5         +423.2              +30.8
-``rst_n``       input   1     121.8       95.9         +630.8              +64.6
-``scan_in``     input   8     679.0       123.8        +170.1              +89.2
-``scan_out``    output  8     716.0       176.1        +92.2               +128.1
+``syn_data``    input   72    154.3       82.8         +693.3              +56.0
+``syn_round``   input   4     151.9       89.0         +707.1              +63.2
+``syn_valid``   input   1     126.9       102.4        +723.7              +67.1
+``cfg_addr``    input   10    129.1       90.4         +724.9              +56.9
+``cfg_wdata``   input   64    148.2       88.8         +608.2              +55.0
+``cfg_valid``   input   1     142.9       96.1         +545.4              +62.4
+``cfg_ready``   output  1     292.6       30.5         +477.2              +45.6
+``cor_data``    output  128   168.4       47.6         +699.1              +35.1
+``cor_valid``   output  1     214.2       46.8         +616.3              +47.4
+``cor_last``    output  1     134.5       51.2         +704.8              +40.8
+``cor_credit``  input   1     189.1       104.3        +617.3              +82.1
+``sts_data``    output  64    405.3       -13.3        +360.3              +35.0
+``rst_n``       input   1     135.6       97.9         +615.8              +61.7
+``scan_in``     input   8     689.3       126.2        +174.6              +96.2
+``scan_out``    output  8     733.8       165.3        +82.2               +116.6
 ``scan_en``     input   1     held        held         no path             no path
 ==============  ======  ====  ==========  ===========  ==================  =================
 
-Every boundary path closes. The worst is +92.2 ps of setup at SS
-(``u_part_z0/scan_out[5]``) and +30.7 ps of hold at FF
-(``u_part_x0/cor_data[118]``). In ``func`` the partition's scan chains
+Every boundary path closes. The worst is +82.2 ps of setup at SS
+(``u_part_z0/scan_out[5]``) and +35.0 ps of hold at FF
+(``u_part_z1/sts_data[5]``). In ``func`` the partition's scan chains
 reach the top's scan ports over wires, and those ports carry the top's
-450 ps delay, so the arrival at ``scan_in`` (679 ps) and the need at
-``scan_out`` (716 ps) lie beyond the partition's 444 ps budget. The
-hold needs at ``cor_data`` and ``sts_data`` lie up to 7.5 ps ahead of
-the partition's zero budget. Flat timing is the judge at these ports.
+450 ps delay, so the arrival at ``scan_in`` (689 ps) and the need at
+``scan_out`` (734 ps) lie beyond the partition's 444 ps budget. The
+hold need at ``sts_data`` lies 13.3 ps ahead of the partition's zero
+budget. Flat timing is the judge at these ports.
 In ``shift`` every late figure is within the 4 ns budget. The figures
-come from the hand-off of the final layouts (run record "First
-hand-off, partition budgets and Liberty check").
+come from the hand-off of the final layouts of commit ``1f716fa`` (run
+record "Release 1.0.1"); the first figures are in the record "First
+hand-off, partition budgets and Liberty check".
 
 8 Hand-off
 ==========
@@ -415,19 +418,16 @@ Each SDC is written by the timer from the project's mode constraints
 on the final netlist and stands alone. Read alone on the hand-off
 netlist, it times the same paths as the project's constraints. The
 timing models are meant to be used under the SDC's 5% cell derates.
-At the east, APB and scan ports they match flat timing within 2.3 ps at
-every input. Six outputs are modelled faster than flat timing, by up to
-158.4 ps at ``scan_out[35]``, 75.7 ps at ``scan_out[33]``, 72.7 ps at
-``scan_out[32]``, 25.9 ps at ``scan_out[34]``, 8.6 ps at
-``east_data[118]`` and 8.4 ps at ``scan_out[6]``. The model writer
-times an output by its driver's own table and leaves out the driver's
-other loads and its wire. The top's scan outputs 32 to 35 share their
-driver, the last flop of a chain, with internal fanout, because the
-chains are joined to them after the port buffers are placed.
-``scan_out[6]`` and ``east_data[118]`` have port buffers of their own,
-and the cause of their smaller error was not traced. Flat timing must
-be preferred at these six ports, and the check ``make check-liberty``
-fails on them.
+At the east, APB and scan ports the top's models match flat timing
+within 3.0 ps at every input and output (``make check-liberty``, record
+"Sign-off of both levels from an empty build folder, second run"). The
+model writer times an output by its last cell's table and leaves out the
+wire between that cell and the pin, so every output of the top is
+driven by a port buffer of its own (``BUFx4_ASAP7_75t_L``), which repair
+may not resize and which stays within 1.6 um of its pin, the ends of the
+top's own scan chains included (record "Top output port buffers against
+the timing model"). A top that drives its outputs over a long wire
+would need flat timing there.
 
 The partition budgets (section 7) and their flat timing reports come
 with the views. The manifest (``manifest.sha256``) lists every file

@@ -642,14 +642,16 @@ station registers.
 ----------
 
 The block totals are listed below. The block is four partitions and the
-top's own cells.
+top's own cells. The measured counts are those of the final layouts in
+the run record "Sign-off of both levels from an empty build folder,
+second run".
 
 =================  ========  ========  =========  ========
 Level              Estimate  Plan      Tolerance  Measured
 =================  ========  ========  =========  ========
 Partition          27,000    94,500    10%        94,418
-Top's own logic    13,000    17,100    10%        16,915
-Block              121,000   395,100   10%        394,587
+Top's own logic    13,000    17,100    10%        16,809
+Block              121,000   395,100   10%        394,481
 =================  ========  ========  =========  ========
 
 The size check counts the placed cells of both final layouts as in

@@ -49,4 +49,7 @@ release 1.0                 own checks    +39.6    0      +7.8   --        --   
 swd_top port buffers 1      7_eco         +109.8   0      +11.3  --        --   --          port_buffers_1.rst
 swd_top port buffers 2      7_eco         +88.7    0      +11.4  --        --   --          port_buffers_1.rst
 swd_top port buffers 3      7_eco         +95.9    0      +11.0  --        0    16,809      port_buffers_1.rst
+swd_part clean 2 (PASS)     whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_2.rst
+swd_top clean 2 (PASS)      whole run     +141.6   0      +10.3  --        0    16,809      clean_signoff_2.rst
+both levels, flat, clean 2  own checks    +39.6    0      +9.9   --        --   394,481     clean_signoff_2.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

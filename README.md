@@ -11,18 +11,20 @@ partition `swd_part`, each with 11 SRAMs.
 
 ## Status
 
-This is release 1.0 (commit `16593a2`), and the block is signed off.
-From an empty build folder at commit `a5d3946`, one `make signoff` built
+This is release 1.0.1, and the block is signed off.
+From an empty build folder at commit `1f716fa`, one `make signoff` built
 both levels and ended with SIGNOFF PASS at `swd_part` (28 checks) and at
-`swd_top` (30 checks, DRC and LVS included), and every own check that it
-ran passed (`runs/clean_signoff_1.rst`). The release commit changes
-nothing that a level's build reads, so that run stands for the release.
-The own checks and the hand-off were run again on its layouts at the
-release commit (`runs/release_1.rst`). There the Liberty check added
-since fails at six output ports of the top's timing model, an open item
-below. The sign-off command's release bars were not applied: `signoff
-run --release` fails on any open item, so it was not run while the items
-of `signoff/pending` stand.
+`swd_top` (30 checks, DRC and LVS included), and every own check passed,
+the Liberty check included (`runs/clean_signoff_2.rst`). The release
+commit changes nothing that a level's build reads, so that run stands
+for the release, and the hand-off was built from its layouts at the
+release commit (`runs/release_2.rst`). Release 1.0 (commit `16593a2`,
+`runs/release_1.rst`) was signed off too, but its top's timing model
+put six outputs up to 158.4 ps faster than flat timing; 1.0.1 gives
+every top output a port buffer of its own next to its pin
+(`runs/port_buffers_1.rst`). The sign-off command's release bars were
+not applied: `signoff run --release` fails on any open item, so it was
+not run while the item of `signoff/pending` stands.
 
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
@@ -38,27 +40,27 @@ shares are of the 0.70 V typical supply at which sign-off solves IR.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz at SS (1.111 ns) | func: setup +56.4 ps at SS, hold +9.2 ps at FF; shift: setup +5,602.9 ps, hold +9.2 ps | clean_signoff_1 |
-| Core clock, top | 900 MHz at SS (1.111 ns) | func: setup +143.7 ps at SS, hold +9.9 ps at FF; shift: setup +337.1 ps, hold +9.9 ps | clean_signoff_1 |
-| Flat timing, both levels | closed with extracted parasitics | func: setup +39.6 ps (SS), hold +7.8 ps (FF); shift: setup +349.3 ps, hold +7.8 ps; partition boundary +92.2 / +30.7 ps | clean_signoff_1 |
-| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,587 (94,418 a partition, 16,915 top) against the corrected plan of 395,100 (94,500, 17,100) | clean_signoff_1 |
-| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | clean_signoff_1 |
-| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | clean_signoff_1 |
+| Core clock, partition | 900 MHz at SS (1.111 ns) | func: setup +56.4 ps at SS, hold +9.2 ps at FF; shift: setup +5,602.9 ps, hold +9.2 ps | clean_signoff_2 |
+| Core clock, top | 900 MHz at SS (1.111 ns) | func: setup +141.6 ps at SS, hold +10.3 ps at FF; shift: setup +328.7 ps, hold +10.3 ps | clean_signoff_2 |
+| Flat timing, both levels | closed with extracted parasitics | func: setup +39.6 ps (SS), hold +9.9 ps (FF); shift: setup +340.2 ps, hold +9.9 ps; partition boundary setup +82.2 ps (SS), hold +35.0 ps (FF) | clean_signoff_2 |
+| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 395,100 (94,500, 17,100) | clean_signoff_2 |
+| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | clean_signoff_2 |
+| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | clean_signoff_2 |
 | Iteration cap | fits the window time | 7 at 12 lanes, worst window 3,074 cycles at the cap | datasheet, section 2 |
-| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1` | clean_signoff_1 |
-| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits | clean_signoff_1 |
-| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | clean_signoff_1 |
-| IR drop, partition | 1 % (its share of the block's 3 %) | 2.78 mV, 0.40 % | clean_signoff_1 |
-| IR drop, top | 2 % (its share of the block's 3 %) | 10.05 mV, 1.44 % | clean_signoff_1 |
-| IR drop at the PHY pins | 2 % (14 mV) | VDD 5.82 mV, 0.83 %; VSS 9.56 mV, 1.37 % | clean_signoff_1 |
-| PHY interface | closed at SS and FF, both modes | receive setup +333.8 ps (SS), hold +43.9 ps (FF); status bound +1,084.3 ps | phy_interface_1 |
-| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 2.9 %) | clean_signoff_1 |
-| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | clean_signoff_1 |
-| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | clean_signoff_1 |
-| Channels between partitions | 12 um at most | 11.88 um | clean_signoff_1 |
-| Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | clean_signoff_1 |
-| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_1 |
-| DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_1 |
+| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1` | clean_signoff_2 |
+| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits | clean_signoff_2 |
+| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | clean_signoff_2 |
+| IR drop, partition | 1 % (its share of the block's 3 %) | 2.78 mV, 0.40 % | clean_signoff_2 |
+| IR drop, top | 2 % (its share of the block's 3 %) | 10.05 mV, 1.44 % | clean_signoff_2 |
+| IR drop at the PHY pins | 2 % (14 mV) | VDD 5.82 mV, 0.83 %; VSS 9.56 mV, 1.37 % | clean_signoff_2 |
+| PHY interface | closed at SS and FF, both modes | receive setup +336.9 ps (SS), hold +36.1 ps (FF); status bound +1,084.5 ps | clean_signoff_2 |
+| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 1.4 %) | clean_signoff_2 |
+| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | clean_signoff_2 |
+| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | clean_signoff_2 |
+| Channels between partitions | 12 um at most | 11.88 um | clean_signoff_2 |
+| Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | clean_signoff_2 |
+| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_2 |
+| DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_2 |
 | Continuous integration | about 20 minutes | 1,117 s and 1,283 s in two runs | clean_signoff_1 |
 
 The requirements' cell counts were estimates made before the design.
@@ -70,23 +72,13 @@ each level to it within 10 %.
 
 ## Open items
 
-These items stay open. The first two are listed in `signoff/pending`.
+These items stay open. The first is listed in `signoff/pending`.
 
 - A check's stale second minimum stays until its sender updates again
   (review log, C2). The reference model's `test_stale_minimum` is a
   listed miss: it sends 3 where the true minimum is 8.
-- The top's Liberty models six outputs faster than flat timing, by up to
-  158.4 ps at `scan_out[35]` (also `scan_out[32]` to `scan_out[34]`,
-  `scan_out[6]` and `east_data[118]`, tolerance 8 ps). The top's scan
-  outputs 32 to 35 are joined to their chains' last flops after the port
-  buffers are placed, so each shares its driver with internal fanout,
-  which the timing model writer leaves out with the driver's wire. A
-  buffer of their own changes the layout and needs new sign-off runs.
-  `scan_out[6]` and `east_data[118]` have port buffers of their own and
-  are 8.4 and 8.6 ps off; that cause was not traced. `make
-  check-liberty` fails on all six.
 - The top's mutant check is not in continuous integration. It takes
-  2,147 s alone, which would double the integration run, so it runs in
+  2,087 s alone, which would double the integration run, so it runs in
   every whole sign-off run of the top (`make signoff`). The partition's
   mutants run in integration.
 - The mutants that survive (partition 96, 105 and 107; top 14, 23, 28
@@ -118,12 +110,13 @@ The design also has these limits, which are part of what it does:
 - The iteration cap is 7 at 12 lanes, the count that fits the window
   time of 3,200 cycles.
 
-The testbench's 11 runs took 44 s in the top's sign-off run and 46 s in
-the partition's. Nine of them load the whole DEM over APB at 100 MHz.
+The testbench's 11 runs took 42 s in the top's sign-off run and 40 s in
+the partition's (`runs/clean_signoff_2.rst`). Nine of them load the
+whole DEM over APB at 100 MHz.
 
 The RTL is frozen at commit `4f54208`. From there on, an RTL change
 needs a reason from a report, a review finding or a failing test.
-Every figure above comes from the layouts of commit `a5d3946`.
+Every figure above comes from the layouts of commit `1f716fa`.
 
 ## Layout of the repository
 
