@@ -182,3 +182,13 @@ and +35.0 ps of hold at FF in ``func``. The Liberty check printed::
     FF  mid  1170 arcs compared
         setup  largest difference   -3.0 ps at scan_in[33] core_clk setup fall (Liberty -129.3, flat -126.3)
     LIBERTY CHECK PASS within 8 ps
+
+6 Continuous integration
+========================
+
+``.ci/run`` ran from a fresh clone of commit ``bfa1e76``, the release
+commit, with an empty build folder and an empty home folder, beside the
+release run's hand-off and ``-bad`` targets. It passed in 1,144 s, about
+the 20 minutes asked for. The top's mutant check is not part of it,
+because it takes 2,087 s alone in this run; it runs in every whole
+sign-off run of the top.

@@ -11,7 +11,7 @@ partition `swd_part`, each with 11 SRAMs.
 
 ## Status
 
-This is release 1.0.1, and the block is signed off.
+This is release 1.0.1 (commit `bfa1e76`), and the block is signed off.
 From an empty build folder at commit `1f716fa`, one `make signoff` built
 both levels and ended with SIGNOFF PASS at `swd_part` (28 checks) and at
 `swd_top` (30 checks, DRC and LVS included), and every own check passed,
@@ -61,7 +61,7 @@ shares are of the 0.70 V typical supply at which sign-off solves IR.
 | Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | clean_signoff_2 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_2 |
 | DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_2 |
-| Continuous integration | about 20 minutes | 1,117 s and 1,283 s in two runs | clean_signoff_1 |
+| Continuous integration | about 20 minutes | 1,144 s at commit `bfa1e76` (earlier 1,117 s and 1,283 s) | clean_signoff_2 |
 
 The requirements' cell counts were estimates made before the design.
 The check-state array, its read and update networks and the buffers
