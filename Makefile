@@ -161,7 +161,7 @@ signoff: signoff-top own-checks image-part image-top
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-signoff ci-early
+.PHONY: ci ci-steps ci-signoff ci-early
 ci-signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --only lock,design,bench,coverage
@@ -171,8 +171,23 @@ ci-early: ci-part
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
 
-ci: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad check-size-bad \
+ci-steps: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad check-size-bad \
     latency latency-bad
+
+# The top's mutant check takes about as long as all other steps together,
+# so it runs beside them in a folder of its own to keep the run near 20
+# minutes. Both must pass.
+CI_MUTANTS := $(BUILD)/ci/mutants_top
+
+ci:
+	rm -rf $(CI_MUTANTS) && mkdir -p $(CI_MUTANTS)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --only mutants --out $(CI_MUTANTS)/out \
+	    > $(CI_MUTANTS)/signoff.log 2>&1 & mutants=$$!; \
+	steps=0; $(MAKE) ci-steps || steps=$$?; \
+	result=0; wait $$mutants || result=$$?; \
+	echo "top mutant check beside the other steps:"; cat $(CI_MUTANTS)/signoff.log; \
+	echo "other steps exit $$steps, top mutant check exit $$result"; \
+	test $$steps -eq 0 -a $$result -eq 0
 
 # ---------------------------------------------------------------------------
 # Clean

@@ -224,16 +224,30 @@ latency:
 	done; \
 	exit $$status
 
-# A limit of 2 cycles must fail every partition.
+# A limit of 2 cycles must fail both latencies at every partition, and a
+# partition counted a cycle short must fail both comparisons.
+LATENCY_BAD = $(CHECKS)/latency/bad
+
 latency-bad:
 	mkdir -p $(CHECKS)/latency
 	$(latency_list)
-	$(call latency_run,basic,$(CHECKS)/latency/bad.log,+latency_limit=2) || true
-	if grep -q "^BENCH PASS" $(CHECKS)/latency/bad.log; then echo "the bench passed at a limit of 2 cycles"; exit 1; fi
-	for part in u_part_x0 u_part_x1 u_part_z0 u_part_z1; do \
-	    grep -q "$$part: PHY pins to syn_\* in 4 cycles, limit 2" $(CHECKS)/latency/bad.log || { echo "not caught: $$part"; exit 1; }; \
+	$(call latency_run,basic,$(LATENCY_BAD)_limit.log,+latency_limit=2) || true
+	$(call latency_run,basic,$(LATENCY_BAD)_skew.log,+latency_skew=u_part_z1) || true
+	for log in $(LATENCY_BAD)_limit.log $(LATENCY_BAD)_skew.log; do \
+	    if grep -q "^BENCH PASS" $$log; then echo "$$log: the bench passed"; exit 1; fi; \
 	done
-	@echo "latency above the limit caught at every partition"
+	for part in u_part_x0 u_part_x1 u_part_z0 u_part_z1; do \
+	    grep -q "$$part: PHY pins to syn_\* in 4 cycles, limit 2" $(LATENCY_BAD)_limit.log \
+	        || { echo "syndrome limit not caught: $$part"; exit 1; }; \
+	    grep -q "$$part: cor_\* to east_\* in 4 cycles, limit 2" $(LATENCY_BAD)_limit.log \
+	        || { echo "correction limit not caught: $$part"; exit 1; }; \
+	done
+	@echo "latency above the limit caught at every partition, both latencies"
+	grep -q "PHY pins to syn_\*: u_part_x0 [0-9]* rounds in 4 cycles, u_part_z1 [0-9]* rounds in 3 cycles" \
+	    $(LATENCY_BAD)_skew.log || { echo "syndrome difference not caught"; exit 1; }
+	grep -q "cor_\* to east_\*: u_part_x0 in 4 cycles, u_part_z1 in 3 cycles" $(LATENCY_BAD)_skew.log \
+	    || { echo "correction difference not caught"; exit 1; }
+	@echo "difference between partitions caught, both latencies"
 
 # ---------------------------------------------------------------------------
 # IR drop at the PHY supply pins
