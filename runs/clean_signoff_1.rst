@@ -178,5 +178,7 @@ build folder and an empty home folder, beside the top's sign-off run. It
 passed in 1,117 s. A second run from a fresh clone of commit
 ``0e9f561``, with no other load on the machine, passed in 1,283 s.
 Both are about the 20 minutes asked for. The top's mutant
-check is not part of it, because it takes 2,147 s alone in this run; it
-runs in every whole sign-off run of the top.
+check is not part of it. In this run it ended 2,147 s after the top's
+sign-off run started, beside the other checks, which is not its own
+time (record "Sign-off of both levels from an empty build folder, third
+run" measures that). It runs in every whole sign-off run of the top.

@@ -189,6 +189,8 @@ and +35.0 ps of hold at FF in ``func``. The Liberty check printed::
 ``.ci/run`` ran from a fresh clone of commit ``bfa1e76``, the release
 commit, with an empty build folder and an empty home folder, beside the
 release run's hand-off and ``-bad`` targets. It passed in 1,144 s, about
-the 20 minutes asked for. The top's mutant check is not part of it,
-because it takes 2,087 s alone in this run; it runs in every whole
-sign-off run of the top.
+the 20 minutes asked for. The top's mutant check is not part of it.
+In this run it ended 2,087 s after the top's sign-off run started,
+beside the other checks, which is not its own time (record "Sign-off
+of both levels from an empty build folder, third run" measures that).
+It runs in every whole sign-off run of the top.

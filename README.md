@@ -26,6 +26,12 @@ every top output a port buffer of its own next to its pin
 not applied: `signoff run --release` fails on any open item, so it was
 not run while the item of `signoff/pending` stands.
 
+On a new build machine, a clean `make signoff` at commit `4e8ec09`
+repeated that run exactly: both levels passed again with every recorded
+figure and both layout pictures unchanged, and the hand-off views but
+the dated GDS files had the same digests (`runs/clean_signoff_3.rst`).
+Later commits change continuous integration and the records only.
+
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
 and a manifest. The integration notes are in `doc/integration.rst`, and
@@ -35,8 +41,10 @@ the tools that run each step are listed in `tools/README.rst`.
 
 The table compares the requirements with the figures of the runs named in
 the last column. Runs are recorded in `runs/`, and `runs/signoff.csv`
-holds the figures of the last recorded sign-off run of each level. IR
-shares are of the 0.70 V typical supply at which sign-off solves IR.
+holds the figures of the last recorded sign-off run of each level.
+The third clean run (`runs/clean_signoff_3.rst`) gave every figure of
+the second again. IR shares are of the 0.70 V typical supply at which
+sign-off solves IR.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -61,7 +69,7 @@ shares are of the 0.70 V typical supply at which sign-off solves IR.
 | Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | clean_signoff_2 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_2 |
 | DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_2 |
-| Continuous integration | about 20 minutes | 1,144 s at commit `bfa1e76` (earlier 1,117 s and 1,283 s) | clean_signoff_2 |
+| Continuous integration | about 20 minutes | 1,217 s at commit `afdfaa4`, mutants of both levels included | clean_signoff_3 |
 
 The requirements' cell counts were estimates made before the design.
 The check-state array, its read and update networks and the buffers
@@ -77,10 +85,6 @@ These items stay open. The first is listed in `signoff/pending`.
 - A check's stale second minimum stays until its sender updates again
   (review log, C2). The reference model's `test_stale_minimum` is a
   listed miss: it sends 3 where the true minimum is 8.
-- The top's mutant check is not in continuous integration. It takes
-  2,087 s alone, which would double the integration run, so it runs in
-  every whole sign-off run of the top (`make signoff`). The partition's
-  mutants run in integration.
 - The mutants that survive (partition 96, 105 and 107; top 14, 23, 28
   and 98) are argued to change no output in `runs/part_mutants_1.rst`
   and `runs/top_mutants_1.rst`. No proof settled them.
