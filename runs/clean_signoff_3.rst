@@ -163,3 +163,6 @@ hand-off runs had ended. It passed in 1,217 s, about the 20 minutes
 asked for. The top's mutant check ended 1,162 s after its run started
 and the partition's 638 s after its own, both with the survivors
 listed above.
+
+A second run from a fresh clone of commit ``0af255b``, which adds this
+record, passed in 1,123 s with nothing else running on the machine.
