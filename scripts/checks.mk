@@ -222,7 +222,21 @@ latency:
 	    else echo "FAIL  $$test: $$figures of 4 partitions measured"; grep "BENCH FAIL\|latency" $$log | head -n 5; status=1; fi; \
 	    grep "latency u_part_" $$log | sed 's/^.*latency /    /'; \
 	done; \
+	$(call unwaited,$(addprefix $(CHECKS)/latency/,$(addsuffix .log,$(LATENCY_TESTS)))) || status=1; \
 	exit $$status
+
+# Beats that waited behind others are judged net of the wait, so the limit
+# is seen alone only on beats that did not wait. Every partition needs some.
+# $(call unwaited,LOGS)
+unwaited = awk '/latency u_part_.* without a wait/ { \
+                    part = $$4; sub(/:$$/, "", part); \
+                    for (i = 2; i < NF; i++) if ($$i == "without") { count = $$(i - 1); sub(/^\(/, "", count); beats[part] += count } } \
+                END { split("u_part_x0 u_part_x1 u_part_z0 u_part_z1", parts, " "); \
+                    for (i = 1; i <= 4; i++) { \
+                        verdict = beats[parts[i]] > 0 ? "PASS" : "FAIL"; \
+                        if (verdict == "FAIL") failed = 1; \
+                        printf "%s  %s: %d corrections reached east_* without a wait\n", verdict, parts[i], beats[parts[i]] } \
+                    exit failed }' $(1)
 
 # A limit of 2 cycles must fail both latencies at every partition, and a
 # partition counted a cycle short must fail both comparisons.
@@ -248,6 +262,9 @@ latency-bad:
 	grep -q "cor_\* to east_\*: u_part_x0 in 4 cycles, u_part_z1 in 3 cycles" $(LATENCY_BAD)_skew.log \
 	    || { echo "correction difference not caught"; exit 1; }
 	@echo "difference between partitions caught, both latencies"
+	sed '/latency u_part_z1:/ s/([0-9]* without a wait/(0 without a wait/' $(LATENCY_BAD)_limit.log > $(LATENCY_BAD)_unwaited.log
+	if $(call unwaited,$(LATENCY_BAD)_unwaited.log); then echo "partition without unwaited corrections passed"; exit 1; fi
+	@echo "partition without unwaited corrections caught"
 
 # ---------------------------------------------------------------------------
 # IR drop at the PHY supply pins

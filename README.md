@@ -92,7 +92,9 @@ These items stay open. The first is listed in `signoff/pending`.
   may not hold, so they run in the own checks (`make latency`), not in
   the sign-off command's gate-level and mutant runs. A correction that
   waits in the merger behind other partitions is judged net of that
-  wait, so a delay hidden inside the wait is not seen.
+  wait, so a delay hidden inside the wait is not seen. The limit is seen
+  without a wait on 10 to 150 corrections of each partition, in three
+  of the 11 runs for all but `u_part_x0` (`runs/latency_checks_2.rst`).
 - The split of the placed cells into units behind the size plan was
   made once and is not part of the repository.
 - Every SRAM figure (timing at SS and FF, 3 mW in IR) rests on the
@@ -162,7 +164,7 @@ The own checks are listed below. Each has a companion target ending in
 | `make check-floorplan` | outline, aspect, die areas, macros, pins, halo, chains and layers of both levels |
 | `make scan-shift` | a shift through every chain of both levels' netlists |
 | `make xprop` | no unknown control output after reset, RTL and synthesis netlists |
-| `make latency` | the fixed latencies at all four partitions' ports in the testbench's 11 runs |
+| `make latency` | the fixed latencies at all four partitions' ports in the testbench's 11 runs, and corrections without a wait at each partition |
 | `make phy-ir` | IR drop at the PHY's supply pins from the top's sign-off IR solution |
 | `make slvt` | SLVT share of the whole block |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, both modes, SS and FF |
