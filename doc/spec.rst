@@ -43,7 +43,7 @@ Item                                Target                 Design value
 ==================================  =====================  ======================================
 Core clock                          900 MHz at SS          1.111 ns
 APB clock                           100 MHz, asynchronous  10 ns
-Placed cells                        about 121,000          395,100 planned, section 10
+Placed cells                        about 121,000          394,600 planned, section 10
 Partitions                          4                      one ``swd_part``, placed 4 times
 SRAMs                               44                     11 a partition
 BP lanes (``LANES``)                12 to 36               12
@@ -494,14 +494,14 @@ on the placed design.
 10 Size
 =======
 
-The block is planned at 395,100 placed cells, four partitions of 94,500
-and 17,100 of the top's own. The requirements estimate about 121,000,
+The block is planned at 394,600 placed cells, four partitions of 94,400
+and 17,000 of the top's own. The requirements estimate about 121,000,
 with 27,000 a partition and 13,000 at the top. Those figures are
 estimates made before the design, and the plan below corrects them. It
-is derived unit by unit from one run of the flow (the run record
-"Partition reshaped for a 1.2 : 1 die"), whose synthesis gave
-78,049 partition cells and 11,861 top cells and whose final layouts
-hold 94,418 and 16,915 placed cells. ``LANES`` is 12, the end of the
+is derived unit by unit from the final layouts of the run record
+"Sign-off of both levels from an empty build folder, second run", which
+hold 94,418 and 16,809 placed cells. Synthesis gave 78,049 partition
+cells and 11,861 top cells in that run. ``LANES`` is 12, the end of the
 accepted range nearest the estimate, and no logic is added or removed
 to reach a size.
 
@@ -509,8 +509,8 @@ The difference lies in the partition. The requirements give each
 partition four 128 x 64 memories for the check state. The design uses
 them for the edge signs (section 7.1) and holds the check state in
 registers (section 5.4). The check-state array and the read and update
-networks that serve it take 56,400 cells, twice the estimate for a
-whole partition, and the layout adds 16,400 cells, mostly buffers. The
+networks that serve it take 56,300 cells, twice the estimate for a
+whole partition, and the layout adds 16,100 cells, mostly buffers. The
 logic of the top synthesizes to 11,900 cells, close to its estimate,
 and its layout buffers make up the rest.
 
@@ -527,42 +527,59 @@ prints as ``cells``.
 
 Synthesis flattens each level. Registers, clock gates and macros keep
 their hierarchical names (such as ``u_engine.u_array.s3_total``), but
-the gates between them do not, so a gate is counted with the unit whose
-registers it feeds. A gate that feeds the lane registers counts with
-the read network when its inputs come only from the check state and
-the read selects, and a gate whose inputs are only lane registers
-counts with the lanes wherever its outputs go. Gates that read the
-check state and feed the control or the window form the residual and
-the stopping test, and count with the accumulators. Gates that feed
-only SRAM pins count as SRAM ports, because the SRAM wrappers hold
-nothing but the macros. Cells that the layout adds are counted by kind,
-from the names that repair and the clock tree give them. A buffer of
-the ``scan_en`` tree and a hold buffer in front of a scan input count
-as scan.
+the gates between them do not. Gates that timing repair restructures
+are counted as logic, like the gates of synthesis. The rules below are
+applied in order, and the first that fits a gate decides its unit.
+
+* A gate whose inputs are only lane registers counts with the lanes.
+* A gate that feeds lane registers counts with the read network when
+  its inputs come only from the check state and the read selects.
+* A gate that reads the check state and feeds the control or the
+  window forms the residual and the stopping test, and counts with the
+  accumulators.
+* A gate that feeds only SRAM pins counts as an SRAM port, because the
+  SRAM wrappers hold nothing but the macros.
+* The check-state array counts its registers and clock gates only, and
+  the gates that feed them count with the update network.
+* Any other gate counts with the unit whose registers it feeds. A gate
+  that feeds registers of several units counts with the first of them
+  in the tables below, and a gate that feeds only ports, macro pins or
+  scan inputs counts with the unit whose registers drive it.
+
+A clock gate that synthesis infers counts with the registers that it
+clocks. Cells that the layout adds are counted by kind, from the names
+that repair and the clock tree give them. Buffers of the ports count as
+port buffers, those of the scan ports included. A repair buffer driven
+only from ``scan_en`` and a hold buffer that feeds only scan inputs and
+scan outputs count as scan.
+
+``scripts/size_split.py`` applies these rules to the final netlist and
+layout of a level, and ``make size-split`` prints the tables of both
+levels. The measured counts below are its output for the layouts named
+above, and each plan is the count rounded to the nearest 100.
 
 10.2 Partition
 --------------
 
 The planned cells of the partition are listed below by unit, beside
-the counts of the run that they are derived from. Each plan is the count
-rounded to the nearest 100.
+the measured counts.
 
 ==========================  ============================================================  ========  ========
 Unit                        Content                                                       Plan      Measured
 ==========================  ============================================================  ========  ========
 Check-state array           432 checks of 19 bits in six window rounds, 78 clock gates    8,300     8,286
-Read network                round, row and rotation selects of 84 lane edges              17,700    17,694
-Update network              update scatter, least members, 144 merge units, next state    30,500    30,468
-Lanes                       12 sums, 84 extrinsic values, saturation, stage registers     8,400     8,405
-Accumulators and residual   frame, boundary, crossing signs, residual, stopping test      5,600     5,582
-Window buffer               six round slots, boundary register                            700       735
-Post-processor              time clusters of 72 positions                                 900       934
-Commit unit                 record, posterior scan, output port                           2,300     2,308
-Control                     sequencing, DEM access, ports, status, issue pipeline         2,400     2,357
-SRAM ports                  addresses, data and masks of the 11 macros                    1,300     1,280
-Scan                        ``scan_en`` tree, hold buffers of shift paths                 2,700     2,747
-Timing repair               buffers, restructured gates, copied registers                 10,900    10,896
-Hold repair                 hold buffers of functional paths                              1,200     1,203
+Read network                round, row and rotation selects of 84 lane edges              17,500    17,533
+Update network              update scatter, least members, 144 merge units, next state    30,400    30,446
+Lanes                       12 sums, 84 extrinsic values, saturation, stage registers     8,900     8,893
+Accumulators and residual   frame, boundary, crossing signs, residual, stopping test      5,700     5,661
+Window buffer               six round slots, boundary register                            800       758
+Post-processor              time clusters of 72 positions                                 900       931
+Commit unit                 record, posterior scan, output port                           2,300     2,319
+Control                     sequencing, DEM access, ports, status, issue pipeline         2,200     2,222
+SRAM ports                  addresses, data and masks of the 11 macros                    1,200     1,243
+Scan                        ``scan_en`` tree, hold buffers of shift paths                 2,700     2,737
+Timing repair               buffers                                                       10,700    10,653
+Hold repair                 hold buffers of functional paths                              1,200     1,213
 Clock tree                  core clock buffers                                            1,200     1,165
 Port buffers                input and output buffers                                      400       358
 ==========================  ============================================================  ========  ========
@@ -597,14 +614,15 @@ insert the least update and toggle the parities.
 
 The lanes are the 12 sums of a prior and 7 signed messages, the 84
 extrinsic values with their clamps and new signs, the posterior
-saturation and the 971 stage registers around them.
+saturation and the 957 stage registers around them.
 
-Layout adds 16,369 cells, 17% of the placed partition. Timing repair
-adds the most, and about 7,500 of its buffers are driven by gates of
-the read and update networks, whose selects and state bits fan out to
-many edges and positions. The scan swap only changes each flip-flop to
-a scan flip-flop, so scan adds the ``scan_en`` tree (512 buffers) and
-the hold buffers of the shift paths (2,235).
+Layout adds 16,126 cells, 17% of the placed partition. Timing repair
+adds the most, and 8,951 of its 10,653 buffers feed the check-state
+array (4,791) or the lane registers (4,160), behind the update and
+read networks, whose selects and state bits fan out to many edges and
+positions. The scan swap only changes each flip-flop to a scan
+flip-flop, so scan adds the ``scan_en`` tree (513 buffers) and the hold
+buffers of the shift paths (2,224).
 
 10.3 Top level
 --------------
@@ -615,17 +633,17 @@ The partitions and the PHY are not counted here.
 ==========================  ============================================================  ========  ========
 Unit                        Content                                                       Plan      Measured
 ==========================  ============================================================  ========  ========
-PHY receive, synchronizers  PHY word register, reset and link-enable synchronizers        100       92
-Round framer                round assembly by tag, four streams                           1,100     1,072
-Spine stations              20 stations of the partition links                            4,700     4,659
-Output merger               four queues, arbiter, east register, credits                  5,100     5,098
-APB registers               register map, DEM words, PHY configuration, status            600       566
-APB bridge                  requests and answers between the two clock domains            400       374
-Scan                        ``scan_en`` tree, hold buffers of shift paths                 700       675
-Timing repair               buffers, restructured gates                                   1,600     1,621
-Hold repair                 hold buffers of functional paths                              2,100     2,100
-Clock tree                  core and APB clock buffers                                    400       383
-Port buffers                input and output buffers                                      300       275
+PHY receive, synchronizers  PHY word register, reset and link-enable synchronizers        100       85
+Round framer                round assembly by tag, four streams                           1,000     1,042
+Spine stations              20 stations of the partition links                            4,700     4,691
+Output merger               four queues, arbiter, east register, credits                  5,100     5,059
+APB registers               register map, DEM words, PHY configuration, status            600       558
+APB bridge                  requests and answers between the two clock domains            400       371
+Scan                        ``scan_en`` tree, hold buffers of shift paths                 700       658
+Timing repair               buffers                                                       1,600     1,575
+Hold repair                 hold buffers of functional paths                              2,100     2,097
+Clock tree                  core and APB clock buffers                                    400       394
+Port buffers                input and output buffers                                      300       279
 ==========================  ============================================================  ========  ========
 
 The spine stations and the merger make up most of the top's logic. The
@@ -633,10 +651,10 @@ The spine stations and the merger make up most of the top's logic. The
 bits) and the output link (130 bits) of each partition and one stage of
 its status word (66 bits). The flip-flops of the kit have only an
 inverted output, so most station bits also take an inverter. The merger
-holds 2,104 flip-flops in its four queues, which keep three entries and
-a head of 129 bits for each partition. Layout adds 5,054 cells, 30% of
-the placed top, and most of its hold buffers (1,714) sit in front of
-station registers.
+holds 2,251 flip-flops, most of them in its four queues, which keep
+three entries and a head of 129 bits for each partition. Layout adds
+5,003 cells, 30% of the placed top, and most of its hold buffers
+(1,676) sit in front of station registers.
 
 10.4 Block
 ----------
@@ -649,9 +667,9 @@ second run".
 =================  ========  ========  =========  ========
 Level              Estimate  Plan      Tolerance  Measured
 =================  ========  ========  =========  ========
-Partition          27,000    94,500    10%        94,418
-Top's own logic    13,000    17,100    10%        16,809
-Block              121,000   395,100   10%        394,481
+Partition          27,000    94,400    10%        94,418
+Top's own logic    13,000    17,000    10%        16,809
+Block              121,000   394,600   10%        394,481
 =================  ========  ========  =========  ========
 
 The size check counts the placed cells of both final layouts as in

@@ -52,9 +52,9 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
         xprop-bad latency latency-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
-        check-size-bad check-liberty check-liberty-bad scan-shift-bad phy-ir-bad slvt-bad flat-timing-bad
+        check-size-bad size-split size-split-bad check-liberty check-liberty-bad scan-shift-bad phy-ir-bad slvt-bad flat-timing-bad
 
-own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing phy-interface check-size check-liberty
+own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing phy-interface check-size size-split check-liberty
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules of the placed design
@@ -98,6 +98,28 @@ SIZE_BAD = tests/cases/size_bad
 
 check-size: final-part eco-top
 	$(PYTHON) scripts/check_size.py --spec doc/spec.rst --part $(PART_FINAL_DEF) --top $(TOP_FINAL_DEF)
+
+# Units of the size plan, measured on the final layouts
+size-split: final-part eco-top
+	mkdir -p $(CHECKS)/size
+	$(PYTHON) scripts/size_split.py --level part --netlist $(PART_NETLIST) --def $(PART_FINAL_DEF) \
+	    --out $(CHECKS)/size/part.rst
+	$(PYTHON) scripts/size_split.py --level top --netlist $(TOP_NETLIST) --def $(TOP_FINAL_DEF) \
+	    --out $(CHECKS)/size/top.rst
+	cat $(CHECKS)/size/part.rst $(CHECKS)/size/top.rst
+
+# A gate renamed out of every known pattern must stop the split.
+SIZE_SPLIT_BAD = $(CHECKS)/size/bad
+
+size-split-bad: eco-top
+	mkdir -p $(CHECKS)/size
+	gate=$$(grep -m 1 -o "^ *- _[0-9]*_ " $(TOP_FINAL_DEF) | awk '{print $$2}'); \
+	sed "s/^\( *- \)$$gate /\1spare$$gate /" $(TOP_FINAL_DEF) > $(SIZE_SPLIT_BAD).def; \
+	sed "s/^\( *[A-Za-z0-9_]* \)$$gate (/\1spare$$gate (/" $(TOP_NETLIST) > $(SIZE_SPLIT_BAD).v; \
+	if $(PYTHON) scripts/size_split.py --level top --netlist $(SIZE_SPLIT_BAD).v --def $(SIZE_SPLIT_BAD).def \
+	    > $(SIZE_SPLIT_BAD).log 2>&1; then echo "the renamed gate was counted"; exit 1; fi; \
+	grep "no unit for .* spare$$gate" $(SIZE_SPLIT_BAD).log || { cat $(SIZE_SPLIT_BAD).log; exit 1; }
+	@echo "unknown cell stops the size split"
 
 # The bad layouts must fail, and on each rule that they break.
 check-size-bad:

@@ -51,7 +51,7 @@ sign-off solves IR.
 | Core clock, partition | 900 MHz at SS (1.111 ns) | func: setup +56.4 ps at SS, hold +9.2 ps at FF; shift: setup +5,602.9 ps, hold +9.2 ps | clean_signoff_2 |
 | Core clock, top | 900 MHz at SS (1.111 ns) | func: setup +141.6 ps at SS, hold +10.3 ps at FF; shift: setup +328.7 ps, hold +10.3 ps | clean_signoff_2 |
 | Flat timing, both levels | closed with extracted parasitics | func: setup +39.6 ps (SS), hold +9.9 ps (FF); shift: setup +340.2 ps, hold +9.9 ps; partition boundary setup +82.2 ps (SS), hold +35.0 ps (FF) | clean_signoff_2 |
-| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 395,100 (94,500, 17,100) | clean_signoff_2 |
+| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 394,600 (94,400, 17,000) | clean_signoff_2, size_split_1 |
 | SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | clean_signoff_2 |
 | Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | clean_signoff_2 |
 | Iteration cap | fits the window time | 7 at 12 lanes, worst window 3,074 cycles at the cap | datasheet, section 2 |
@@ -75,8 +75,9 @@ The requirements' cell counts were estimates made before the design.
 The check-state array, its read and update networks and the buffers
 that repair adds set the partition's size even at 12 lanes, the end of
 the accepted range nearest the estimate. The datasheet (section 10)
-derives the corrected plan unit by unit, and `make check-size` holds
-each level to it within 10 %.
+derives the corrected plan unit by unit from the split that
+`make size-split` makes of the final layouts, and `make check-size`
+holds each level to it within 10 %.
 
 ## Open items
 
@@ -95,8 +96,6 @@ These items stay open. The first is listed in `signoff/pending`.
   wait, so a delay hidden inside the wait is not seen. The limit is seen
   without a wait on 10 to 150 corrections of each partition, in three
   of the 11 runs for all but `u_part_x0` (`runs/latency_checks_2.rst`).
-- The split of the placed cells into units behind the size plan was
-  made once and is not part of the repository.
 - Every SRAM figure (timing at SS and FF, 3 mW in IR) rests on the
   kit's typical-only fake SRAM views and is an estimate. The PHY's
   pin capacitances, load limit, transitions and leakage are the
@@ -170,6 +169,7 @@ The own checks are listed below. Each has a companion target ending in
 | `make flat-timing` | flat timing of both levels with extracted parasitics, both modes, SS and FF |
 | `make phy-interface` | the PHY's pin groups in flat timing, both modes, SS and FF |
 | `make check-size` | placed cells of each level against the size plan |
+| `make size-split` | placed cells of each level by unit of the size plan |
 | `make check-liberty` | the top's Liberty arcs at the east, APB and scan ports against flat timing |
 
 `build/` is the output folder. Every result can be rebuilt from the
