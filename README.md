@@ -30,7 +30,11 @@ On a new build machine, a clean `make signoff` at commit `4e8ec09`
 repeated that run exactly: both levels passed again with every recorded
 figure and both layout pictures unchanged, and the hand-off views but
 the dated GDS files had the same digests (`runs/clean_signoff_3.rst`).
-Later commits change continuous integration and the records only.
+A fourth clean `make signoff`, at commit `c275754`, which derives the
+size plan from a committed split of the placed cells and counts the
+corrections that reach the east pins without a wait, passed the same
+way with no figure moved (`runs/clean_signoff_4.rst`). Later commits
+change the records only.
 
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
@@ -42,8 +46,8 @@ the tools that run each step are listed in `tools/README.rst`.
 The table compares the requirements with the figures of the runs named in
 the last column. Runs are recorded in `runs/`, and `runs/signoff.csv`
 holds the figures of the last recorded sign-off run of each level.
-The third clean run (`runs/clean_signoff_3.rst`) gave every figure of
-the second again. IR shares are of the 0.70 V typical supply at which
+The third and fourth clean runs (`runs/clean_signoff_3.rst`,
+`runs/clean_signoff_4.rst`) gave every figure of the second again. IR shares are of the 0.70 V typical supply at which
 sign-off solves IR.
 
 | Item | Target | Result | Run |
