@@ -148,3 +148,19 @@ The size split printed the unit tables of the datasheet (sections 10.2
 and 10.3) exactly, from 94,418 partition cells and 16,809 top cells. The
 surviving mutants are again the partition's 96, 105 and 107 and the
 top's 14, 23, 28 and 98, and the proof step settled none of them.
+
+5 Continuous integration
+========================
+
+``.ci/run`` ran from a fresh clone of commit ``6dc262f``, which adds
+sections 1 to 4 of this record, with an empty build folder and an empty home folder, after
+the sign-off run had ended. It passed in 1,243 s (05:31:57 to
+05:52:40), about the 20 minutes asked for. The top's mutant check ended
+1,116 s after its run started and the partition's 594 s after its own,
+both with the survivors listed above, and the latency check's new bad
+input was caught.
+
+A first attempt, started with the whole environment cleared, stopped
+at the partition's synthesis, because the synthesis script reads the
+flow's install folder from the environment that the installed tools
+set. It tested nothing of the project and is not counted.
