@@ -104,7 +104,6 @@ These items stay open. The first is listed in `signoff/pending`.
   kit's typical-only fake SRAM views and is an estimate. The PHY's
   pin capacitances, load limit, transitions and leakage are the
   project's own until the PHY team delivers its views.
-
 - Two whole rounds lost in a row are not seen by the framer, because
   the word tag carries one parity bit, so such a loss joins rounds in a
   window. The minima that a retired column sent as `min2` stay in the
@@ -125,7 +124,8 @@ whole DEM over APB at 100 MHz.
 
 The RTL is frozen at commit `4f54208`. From there on, an RTL change
 needs a reason from a report, a review finding or a failing test.
-Every figure above comes from the layouts of commit `1f716fa`.
+Every figure above comes from the layouts of commit `1f716fa`, which
+the clean runs at `4e8ec09` and `c275754` built again unchanged.
 
 ## Layout of the repository
 
