@@ -164,3 +164,6 @@ A first attempt, started with the whole environment cleared, stopped
 at the partition's synthesis, because the synthesis script reads the
 flow's install folder from the environment that the installed tools
 set. It tested nothing of the project and is not counted.
+
+A second run from a fresh clone of commit ``c80e1e3``, which changes
+only the README and the records since ``6dc262f``, passed in 1,264 s.

@@ -73,7 +73,7 @@ sign-off solves IR.
 | Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | clean_signoff_2 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_2 |
 | DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_2 |
-| Continuous integration | about 20 minutes | 1,243 s at commit `6dc262f`, mutants of both levels included (1,217 s and 1,123 s at `afdfaa4` and `0af255b`) | clean_signoff_4 |
+| Continuous integration | about 20 minutes | 1,243 s at commit `6dc262f` and 1,264 s at `c80e1e3`, mutants of both levels included | clean_signoff_4 |
 
 The requirements' cell counts were estimates made before the design.
 The check-state array, its read and update networks and the buffers
