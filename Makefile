@@ -172,7 +172,7 @@ ci-early: ci-part
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
 
 ci-steps: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad check-size-bad \
-    latency latency-bad
+    latency latency-bad window-gap window-gap-bad
 
 # The top's mutant check takes about as long as all other steps together,
 # so it runs beside them in a folder of its own to keep the run near 20

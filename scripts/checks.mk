@@ -51,10 +51,10 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
-        xprop-bad latency latency-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
+        xprop-bad latency latency-bad window-gap window-gap-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
         check-size-bad size-split size-split-bad check-liberty check-liberty-bad scan-shift-bad phy-ir-bad slvt-bad flat-timing-bad
 
-own-checks: check-floorplan scan-shift xprop latency phy-ir slvt flat-timing phy-interface check-size size-split check-liberty
+own-checks: check-floorplan scan-shift xprop latency window-gap phy-ir slvt flat-timing phy-interface check-size size-split check-liberty
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules of the placed design
@@ -287,6 +287,36 @@ latency-bad:
 	sed '/latency u_part_z1:/ s/([0-9]* without a wait/(0 without a wait/' $(LATENCY_BAD)_limit.log > $(LATENCY_BAD)_unwaited.log
 	if $(call unwaited,$(LATENCY_BAD)_unwaited.log); then echo "partition without unwaited corrections passed"; exit 1; fi
 	@echo "partition without unwaited corrections caught"
+
+# ---------------------------------------------------------------------------
+# Window buffer at a gap during a load
+# ---------------------------------------------------------------------------
+# The sign-off bench cannot time a round against a window load, so the
+# window buffer's drop rules are run here in a bench of their own.
+WINDOW_FILES = models/ICGx1_ASAP7_75t_L.v rtl/common/swd_clock_gate.sv
+WINDOW_TB    = tests/window/swd_window_tb.sv
+WINDOW_BAD   = $(CHECKS)/window/bad
+
+window-gap:
+	mkdir -p $(CHECKS)/window
+	$(PYTHON) scripts/file_list.py $(CHECKS)/window/rtl.f $(WINDOW_FILES) rtl/part/swd_window.sv $(WINDOW_TB)
+	$(call logged,$(call simulate,$(CHECKS)/window/rtl.f,swd_window_tb,),$(CHECKS)/window/rtl.log,^WINDOW PASS)
+
+# A buffer that restarts at slot 0 while a load reads it must fail both
+# drop cases.
+window-gap-bad:
+	mkdir -p $(WINDOW_BAD)
+	sed 's/^\( *assign restart_write *= arrival && gap\) && !low_half_busy;/\1;/' rtl/part/swd_window.sv \
+	    > $(WINDOW_BAD)/swd_window.sv
+	! cmp -s $(WINDOW_BAD)/swd_window.sv rtl/part/swd_window.sv
+	$(PYTHON) scripts/file_list.py $(WINDOW_BAD)/rtl.f $(WINDOW_FILES) $(WINDOW_BAD)/swd_window.sv $(WINDOW_TB)
+	if $(call logged,$(call simulate,$(WINDOW_BAD)/rtl.f,swd_window_tb,),$(WINDOW_BAD)/rtl.log,^WINDOW PASS); then \
+	    echo "the bench passed a buffer that overwrites slot 0 during a load"; exit 1; fi
+	for case in gap_first_load gap_low_load; do \
+	    grep -q "^WINDOW FAIL $$case: dropped expected 1 seen 0" $(WINDOW_BAD)/rtl.log \
+	        || { echo "drop not caught: $$case"; exit 1; }; \
+	done
+	@echo "gap during a load from slots 0 to 2 caught, first and following window"
 
 # ---------------------------------------------------------------------------
 # IR drop at the PHY supply pins
