@@ -144,8 +144,8 @@ handoff: handoff-budgets
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
 
-# Run at full width, a partition's sign-off ran out of 48 GB beside other
-# jobs, so its parallel jobs are bounded.
+# A partition's sign-off at full width ran out of 48 GB beside other jobs.
+# Its parallel jobs are bounded to avoid that.
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff signoff-part signoff-top

@@ -74,12 +74,13 @@ Each domain has its own reset pin, synchronized by two flip-flops in its
 own domain. Every flip-flop has a synchronous reset or none, because the
 kit's scan flip-flops have no asynchronous reset. Every clock gate
 passes the clock while its domain's synchronized reset is asserted, so
-that gated registers see the reset. The bridge's read-capture register has
-no reset, so its gate stays closed during reset and the register keeps
-the answer that the APB half may still be sampling. The synchronized core reset reaches
-the four partitions' ``rst_n`` through two station registers each, so
-all four leave reset in the same cycle. The behaviour of each reset
-alone is given in the interface specification, section 7.
+that gated registers see the reset. The bridge's read-capture register
+has no reset, so its gate stays closed during reset and the register
+keeps the answer that the APB half may still be sampling. The
+synchronized core reset reaches the four partitions' ``rst_n`` through
+two station registers each, so all four leave reset in the same cycle.
+The behaviour of each reset alone is given in the interface
+specification, section 7.
 
 4 Top level
 ===========
@@ -258,8 +259,9 @@ are final.
 If BP stops unsatisfied, the post-processor grows clusters along time
 at each check position. For position ``c`` it takes the defects
 ``r(w, c) = acc XOR det`` of rounds 0 to 5 in order and pairs the first
-with the second, the third with the fourth and the fifth with the sixth. A pair that joins round ``w1 <= 2`` to round ``w2 >= 3``
-inverts the boundary at ``c``. A defect at round 0 to 2 left without a
+with the second, the third with the fourth and the fifth with the
+sixth. A pair that joins round ``w1 <= 2`` to round ``w2 >= 3`` inverts
+the boundary at ``c``. A defect at round 0 to 2 left without a
 partner inverts the boundary at ``c`` and counts as pushed. Pairs within
 rounds 0 to 2 count as resolved and change nothing else, and defects
 in rounds 3 to 5 are left to the next window. ``pairs`` counts the pairs
@@ -290,12 +292,11 @@ other than the first, the check states of old rounds 3 to 5 move to
 rounds 0 to 2. The committed columns of old round 2 leave the checks of
 new round 0, so at each of its checks ``det`` is inverted where the
 boundary is 1, ``par`` is inverted where the boundary XOR the crossing
-signs is 1, and a check whose ``idx`` has ``dr`` = 1 restarts its
-minima as ``(min2, 0xFF, 15)``. The new rounds' checks take their detectors and
+signs is 1, and a check whose ``idx`` has ``dr`` = 1 restarts its minima
+as ``(min2, 0xFF, 15)``. The new rounds' checks take their detectors and
 start as in section 5.4, and their columns are fresh. The edge-sign and
 posterior slots form a ring of six rounds, so the move is a change of
-base. The first window starts with every check new and a zero
-boundary.
+base. The first window starts with every check new and a zero boundary.
 
 6 Partition units
 =================
@@ -337,7 +338,7 @@ Commit ring        1      ``fakeram7_64x256``     the last 64 commit records
 
 Class ``k`` takes words ``2k`` and ``2k + 1``. Values of ``a`` from 12 to
 15 are read as ``a - 12``, values of ``b`` of 6 and 7 as ``b - 6``, and
-``rows`` above 12 as 12.
+``rows`` above 12 as 12. The fields of the two words are listed below.
 
 =========  ===============  ======================================================
 Word       Bits             Field
@@ -367,8 +368,8 @@ is the first row of the cycle. Every round uses the same words.
 7.4 Posterior and edge-sign memories
 ------------------------------------
 
-Column ``x`` of window slot ``r`` has slot ``84 r + x / 9`` words into
-the ring and field ``x mod 9`` of that word. Word ``W`` is word ``W / 4``
+Column ``x`` of window slot ``r`` is held in word ``84 r + x / 9`` of
+the ring, in field ``x mod 9`` of that word. Word ``W`` is word ``W / 4``
 of bank ``W mod 4``. Field ``f`` occupies bits ``7f+6`` to ``7f``. A
 posterior field holds ``L``, and an edge-sign field holds ``n_e`` in bit
 ``e``. Window round ``w`` lives in slot ``(base + w) mod 6``, where
@@ -424,9 +425,10 @@ Total, against 3,200                           3,074
 The post-processor treats the 72 check positions in parallel and takes
 two cycles, well inside its line. The posterior scan reads two banks a
 cycle, 126 cycles with the full DEM, and reads the committed slots in
-order, so it finishes each slot long before the next window writes it. Three rounds arrive every 3,240
-cycles, so the decoder keeps pace. The iteration cap resets to 7, the
-largest count that fits, and 8 iterations would take 3,490 cycles.
+order, so it finishes each slot long before the next window writes it.
+Three rounds arrive every 3,240 cycles, so the decoder keeps pace. The
+iteration cap resets to 7, the largest count that fits, and 8 iterations
+would take 3,490 cycles.
 
 8.3 Turnaround
 --------------
@@ -473,10 +475,11 @@ Die height             2 partitions, spine                         1,417 rows   
 The die is therefore 175,733 um2 at 1.20 : 1, and the partition
 32,567 um2. The limits are 176,000 and 32,600 um2.
 
-The macro placer puts every block origin on a 0.048 um grid. The west
-partitions therefore start at 84.096 um, and the east partitions at
-277.632 um, 0.036 um short of the east edge. The channel is 11.880 um
-wide in the layout, within the 12 um limit.
+The macro placer puts every block origin on a 0.048 um grid. In the
+layout the west partitions start at 84.096 um, 0.072 um east of the PHY
+column, and the east partitions at 277.632 um, 0.036 um short of the
+east edge. The channel is 11.880 um wide in the layout, within the
+12 um limit.
 
 The partition's macros still fit this outline with room to spare. Each
 regfile column stacks four 8.36 x 33.6 um regfiles, 134.4 um of the
@@ -495,22 +498,22 @@ on the placed design.
 =======
 
 The block is planned at 394,600 placed cells, four partitions of 94,400
-and 17,000 of the top's own. The requirements estimate about 121,000,
-with 27,000 a partition and 13,000 at the top. Those figures are
-estimates made before the design, and the plan below corrects them. It
-is derived unit by unit from the final layouts of the run record
-"Sign-off of both levels from an empty build folder, second run", which
-hold 94,418 and 16,809 placed cells. Synthesis gave 78,049 partition
-cells and 11,861 top cells in that run. ``LANES`` is 12, the end of the
-accepted range nearest the estimate, and no logic is added or removed
-to reach a size.
+and 17,000 of the top's own. The block was first estimated at about
+121,000 cells, with 27,000 a partition and 13,000 at the top. Those
+figures are estimates made before the design, and the plan below
+corrects them. It is derived unit by unit from the final layouts of the
+run record "Sign-off of both levels from an empty build folder, second
+run", which hold 94,418 and 16,809 placed cells. Synthesis gave 78,049
+partition cells and 11,861 top cells in that run. ``LANES`` is 12, the
+end of the accepted range nearest the estimate, and no logic is added or
+removed to reach a size.
 
-The difference lies in the partition. The requirements give each
-partition four 128 x 64 memories for the check state. The design uses
-them for the edge signs (section 7.1) and holds the check state in
-registers (section 5.4). The check-state array and the read and update
-networks that serve it take 56,300 cells, twice the estimate for a
-whole partition, and the layout adds 16,100 cells, mostly buffers. The
+The difference lies in the partition. The first plan held the check
+state in the four 128 x 64 check-state memories. The design uses them
+for the edge signs (section 7.1) and holds the check state in registers
+(section 5.4). The check-state array and the read and update networks
+that serve it take 56,300 cells, twice the estimate for a whole
+partition, and the layout adds 16,100 buffers and clock tree cells. The
 logic of the top synthesizes to 11,900 cells, close to its estimate,
 and its layout buffers make up the rest.
 
@@ -616,7 +619,10 @@ The lanes are the 12 sums of a prior and 7 signed messages, the 84
 extrinsic values with their clamps and new signs, the posterior
 saturation and the 957 stage registers around them.
 
-Layout adds 16,126 cells, 17% of the placed partition. Timing repair
+The last five units, which the layout adds, hold 16,126 cells, 17% of
+the placed partition. The logic units hold 243 cells more than
+synthesis gave (78,049), because the gates that timing repair
+restructures count with the logic that they feed. Timing repair
 adds the most, and 8,951 of its 10,653 buffers feed the check-state
 array (4,791) or the lane registers (4,160), behind the update and
 read networks, whose selects and state bits fan out to many edges and

@@ -424,9 +424,8 @@ phy-interface-bad: final-part eco-top
 # ---------------------------------------------------------------------------
 # Top Liberty against flat timing
 # ---------------------------------------------------------------------------
-# The tolerance is the hold uncertainty of the specification. A model error
-# within it is covered by the margin that every hold check at the chip
-# carries, and it is about 1% of the block's clock-to-output arcs.
+# The tolerance is the 8 ps hold uncertainty of the specification. A larger
+# model error would need a margin of its own at the chip's hold checks.
 LIBERTY_TOLERANCE ?= 8
 LIBERTY_DIR        = $(CHECKS)/liberty
 LIBERTY_VIEWS      = $(BUILD)/swd_top/views

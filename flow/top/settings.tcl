@@ -145,9 +145,9 @@ set bump_phy_pitch   20.0
 set bump_size        16.0
 
 # Power drawn for the IR estimate, in W. The PHY's figure is its own, and a
-# partition's is the 90.5 mW of its own sign-off power analysis.
+# partition's is the 90.7 mW of its own sign-off power analysis.
 set phy_power        0.050
-set part_power       0.0905
+set part_power       0.0907
 set supply_slow      0.63
 
 # ---------------------------------------------------------------------------
