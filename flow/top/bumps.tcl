@@ -3,9 +3,10 @@
 # ---------------------------------------------------------------------------
 # Each bump lands on bump_size of an M9 strap of its own net. Away from the
 # PHY the bumps of a rail stand bump_pitch apart in both directions, VSS
-# half a pitch from VDD in x and y. Over the PHY and its halo every strap
-# takes a bump each bump_phy_pitch. The sources go out as lists for the
-# sign-off configuration and as files for the estimate below.
+# half an M9 pitch from VDD in x and half a bump pitch in y. Over the PHY
+# and its halo every strap takes a bump each bump_phy_pitch. The sources go
+# out as lists for the sign-off configuration and as files for the
+# estimate below.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
