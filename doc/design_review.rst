@@ -29,8 +29,9 @@ R4     ``LANES`` above 28 needs two accesses of one bank in a cycle         medi
                                                                                       lie in at most 2 words of 2 banks                            lane array
 R5     Window load, post-processing and commit between the last posterior   medium    frame and boundary accumulated in every iteration; the       bench ``basic`` run (rounds ahead of pace) reads
        and the next first read miss 24 cycles                                         load is a change of base; the scan overlaps the next window  ``max_turnaround`` <= 24
-R6     A core reset alone restores 8 credits while the neighbor holds 8     high      neighbor reset with ``core_rst_n`` (integration notes);      bench ``core_reset`` and ``credits`` runs
-                                                                                      beat number in ``east_tag``; credits above 8 dropped
+R6     A core reset alone restores 8 credits while the neighbor holds 8     high      neighbor reset with ``core_rst_n`` (integration notes,       bench ``core_reset`` and ``credits`` runs
+                                                                                      section 3.3); beat number in ``east_tag``; credits
+                                                                                      above 8 dropped
 R7     A clock gate with its enable low during reset leaves registers       high      every gate passes the clock while its domain's reset is      sign-off gate-level simulation from random starts; bench
        at random values                                                               asserted                                                     ``core_reset`` run
 R8     Shift-mode hold is not repaired when the flow holds ``scan_en``      high      flow SDC leaves ``scan_en`` free; per-mode SDCs for          sign-off timing, mode ``shift`` at the fast corner
@@ -64,10 +65,11 @@ Item   Failing case                                                         Seve
 N1     A round-2 column committed with a crossing edge stays in the sign    high      crossing-sign accumulator; at the move ``par`` takes the    model case with a fault across the window edge; bench
        parity of new round 0, so its checks send wrong signs all window               boundary and crossing signs, and minima sent by committed   records against the model
                                                                                       columns restart
-N2     432 checks of 19 bits with 84 read ports exceed the 27,000-cell      high      none in the architecture: ``LANES`` is at its minimum of    partition synthesis and placement (run records); listed
-       partition                                                                      12; the size is measured and the miss is listed             as a miss of the size target
-N3     12 classes with odd row counts take 69 cycles a round, 3,224 a       high      post-processing takes 2 cycles, so the window is 3,008      bench ``FIGURE window_cycles``; budget in the
-       window with 640 post-processing cycles                                         cycles at a cap of 7 with the slowest legal DEM             specification
+N2     432 checks of 19 bits with 84 read ports exceed the 27,000-cell      high      none in the architecture: ``LANES`` is at its minimum of    ``make check-size`` against the plan derived by unit (as
+       partition                                                                      12; the size plan is derived again by unit (as C3)          C3)
+N3     12 classes with odd row counts take 69 cycles a round, 3,224 a       high      post-processing takes 2 cycles, and the window is           bench ``FIGURE window_cycles``; budget in the
+       window with 640 post-processing cycles                                         budgeted at 3,074 cycles at a cap of 7 with the slowest     specification (section 8.2)
+                                                                                      legal DEM
 N4     A 64-cycle commit before the next load breaks the 24-cycle           high      the commit latches its inputs when BP stops and releases    bench ``basic`` run (``max_turnaround``)
        turnaround                                                                     the window; the scan runs beside the next window
 N5     Two-word descriptors cannot be read once a cycle for short classes   high      rows and data effects held in registers, one edge word      bench records against the model; DEM access assertion
@@ -102,9 +104,9 @@ C1     A column retired at the window move leaves its edge sign and its     high
                                                                                       retired sender's ``min2`` remains, as in C2                 bench records against the model
 C2     Two minima with one index keep a stale ``min2`` once its sender's    medium    none: still open and listed, as N8                          model ``test_stale_minimum``, a listed miss that fails on
        message grows, so messages stay too weak                                                                                                   the design as it stands
-C3     The check-state array and its read network alone exceed the          high      the size plan is derived again from the synthesis           ``make check-size`` on the layouts of the clean sign-off
-       partition's cell budget at 12 lanes                                            hierarchy (datasheet, section 10), and placed cells         run (run record "Sign-off of both levels from an empty
-                                                                                      are held to it within 10%                                   build folder")
+C3     The check-state array and its read network alone exceed the          high      the size plan is derived again by unit from a split of      ``make size-split`` and ``make check-size`` on the final
+       partition's cell budget at 12 lanes                                            the final layouts (datasheet, section 10), and placed       layouts of every clean sign-off run
+                                                                                      cells are held to it within 10%
 C4     After a link disable between rounds, or 16 lost rounds, the next     high      fixed: the round number skips by the rounds missed, at      bench ``link_gap``; model ``test_framer_gaps``
        round number reads as consecutive and a window joins unrelated                 least one after a link disable and at most 14
        rounds
@@ -120,13 +122,16 @@ flip-flops a partition), read by the messages only once an iteration has
 ended, while the signs stay updated in place. It removed the stale value,
 but the model's single-fault test then miscorrected a data fault of round
 1 that the current rule corrects, so the current rule was kept and C2
-stays open.
+stays open. The trial's RTL was not kept, and no run record was written
+for it.
 
-Three weaknesses remain beside C2. Two whole rounds lost in a
+Two weaknesses remain beside C2. Two whole rounds lost in a
 row are not seen by the framer, because the word tag carries one parity
 bit, so such a loss joins rounds in a window. The minima that a retired
-column sent as ``min2`` stay in the kept checks after the move (C1). A
-round that shows a gap in the cycle of a load from slots 0 to 2 is
+column sent as ``min2`` stay in the kept checks after the move (C1).
+
+A round that shows a gap in the cycle of a load from slots 0 to 2 is
 dropped, as the specification now states. The reference model does not
-time loads against arrivals, so no bench run checks that drop; it was
-seen only in a separate probe of the window buffer.
+time loads against arrivals, so the top-level bench does not check that
+drop. The window buffer's own bench (``make window-gap``) checks it at
+the buffer's ports, for a first and a following window.

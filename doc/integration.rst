@@ -223,11 +223,11 @@ a partition. For the analysis the PHY draws 50 mW from VDD through its
 M7 pins and each SRAM 3 mW.
 
 The PHY team requires a drop of at most 2% (14 mV) at the PHY's supply
-pins, on VDD and on VSS. The PHY's pins join the top's grid directly,
-so the top's 2% share covers them. The drop is read from the sign-off IR solution at the
-terminals of the PHY's M7 straps by the project's own check
-(``make phy-ir``), which takes the worst terminal of each rail. The
-drop measured at the PHY's supply pins is listed below.
+pins, on VDD and on VSS. The PHY's pins join the top's grid directly, so
+the top's 2% share covers them. The drop is read from the sign-off IR
+solution at the terminals of the PHY's M7 straps by the project's own
+check (``make phy-ir``), which takes the worst terminal of each rail.
+The drop measured at the PHY's supply pins is listed below.
 
 ======  ===============  ===========  =================  ===============
 Rail    Terminal (um)    Drop (mV)    Share of 0.70 V    Limit
@@ -237,9 +237,10 @@ VSS     40.50, 191.32    9.56         1.37%              14 mV (2%)
 ======  ===============  ===========  =================  ===============
 
 The figures come from the top's sign-off IR solution of the run record
-"Sign-off of both levels from an empty build folder, second run". The worst drop of
-the top as a whole is 10.05 mV (1.44%), and of a partition 2.78 mV
-(0.40%). They rest on the estimated SRAM and PHY power of section 8.2.
+"Sign-off of both levels from an empty build folder, second run". The
+worst drop of the top as a whole is 10.05 mV (1.44%), and of a partition
+2.78 mV (0.40%). They rest on the estimated SRAM and PHY power of
+section 8.2.
 
 5 PHY keep-out
 ==============

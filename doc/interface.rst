@@ -151,10 +151,10 @@ and is then delivered to all four partitions in the same cycle with the
 round number modulo 16, which is 0 for the first round after reset.
 
 A word with an unexpected index or parity ends the partial round, which
-is dropped and counted in ``TOP_STATUS.frame_drops``. If the offending word has
-index 0 it starts a new round, otherwise the framer waits for the next
-word with index 0. When the link is disabled, a partial round is
-dropped and counted in the same way.
+is dropped and counted in ``TOP_STATUS.frame_drops``. If the offending
+word has index 0 it starts a new round, otherwise the framer waits for
+the next word with index 0. When the link is disabled, a partial round
+is dropped and counted in the same way.
 
 A whole round that is lost shows as a new round that starts with the
 parity of the last round started. Dropped and lost rounds are both
@@ -179,7 +179,8 @@ is numbered 0.
 A round reaches the ``syn_*`` ports of every partition exactly 4 cycles
 after the cycle in which its last word is on the PHY's ``rx_*`` pins.
 The path is the PHY receive register, the framer register and two spine
-stations. The west partitions' extra stations are padding.
+stations. The west partitions lie nearer the PHY but pass the same two
+stations, so that all four see the same latency.
 
 4 Correction link
 =================
@@ -209,7 +210,7 @@ one for each cycle in which ``east_credit`` is 1. A correction is sent
 only when at least 2 credits are held. A credit that would raise the
 count above 8 is dropped and sets ``TOP_STATUS.credit_overflow``. The
 neighbor's receive side must be reset with ``core_rst_n``
-(integration notes).
+(AWASH-SWD integration notes, section 3.3).
 
 4.3 Arbitration and latency
 ---------------------------
@@ -217,12 +218,12 @@ neighbor's receive side must be reset with ``core_rst_n``
 Each partition's corrections wait in a merger buffer of 4 beats. The
 partition holds one credit for each free beat and regains it through
 ``cor_credit``. It sends a correction only while it holds at least 2
-credits, and sends both beats on consecutive cycles. The merger picks between partitions with ready
-corrections in round-robin order, starting after the one last sent
-(with ``u_part_x0`` first after a reset),
-and always sends both beats of a correction together. With no
-contention and credits available, a beat on a partition's ``cor_*``
-ports appears on ``east_*`` exactly 4 cycles later.
+credits, and sends both beats on consecutive cycles. The merger picks
+between partitions with ready corrections in round-robin order, starting
+after the one last sent (with ``u_part_x0`` first after a reset), and
+always sends both beats of a correction together. With no contention and
+credits available, a beat on a partition's ``cor_*`` ports appears on
+``east_*`` exactly 4 cycles later.
 
 5 Registers
 ===========
@@ -239,16 +240,16 @@ has answered. All other accesses complete with ``apb_pready`` = 1 in
 their access phase.
 
 A bridge access that finds the core domain in reset, or that is in
-flight when the core reset is asserted, completes with ``apb_pslverr``
-= 1 and is never carried out after the reset. An access whose
-acknowledge has left the core half before the reset, which is the case
-for a reset in the last 40 ns before the access completes, ends with
-``apb_pslverr`` = 0, and its effect is cleared by the reset like any
-other core state. An APB reset during an access ends it without a response, and
-the core half drops any result that arrives for it. A core reset of
-any legal length is seen by the APB half, because the core half holds
-a flag from the reset until the APB half has acknowledged it. The core
-domain counts as in reset until then, which is up to 6 ``apb_pclk``
+flight when the core reset is asserted, completes with
+``apb_pslverr`` = 1 and is never carried out after the reset. An access
+whose acknowledge has left the core half before the reset, which is the
+case for a reset in the last 40 ns before the access completes, ends
+with ``apb_pslverr`` = 0, and its effect is cleared by the reset like
+any other core state. An APB reset during an access ends it without a
+response, and the core half drops any result that arrives for it. A core
+reset of any legal length is seen by the APB half, because the core half
+holds a flag from the reset until the APB half has acknowledged it. The
+core domain counts as in reset until then, which is up to 6 ``apb_pclk``
 cycles after ``core_rst_n`` rises, so a core-register access in that
 time ends with ``apb_pslverr`` = 1. Accesses to APB-domain registers
 complete normally from the first cycle after ``apb_presetn`` rises.
@@ -329,8 +330,8 @@ Bits       Field                 Meaning
 =====================  ======================================================================
 ``cfg_addr``           Target
 =====================  ======================================================================
-``0x000`` - ``0x0FF``  prior memory word ``cfg_addr[7:0]`` (section 7.3 of the specification)
-``0x100`` - ``0x1FF``  class memory word ``cfg_addr[7:0]`` (section 7.2 of the specification)
+``0x000`` - ``0x0FF``  prior memory word ``cfg_addr[7:0]`` (decoder datasheet, section 7.3)
+``0x100`` - ``0x1FF``  class memory word ``cfg_addr[7:0]`` (decoder datasheet, section 7.2)
 ``0x200``              ``CTRL``
 ``0x201`` - ``0x3FF``  ignored
 =====================  ======================================================================
@@ -373,7 +374,7 @@ Bits           Field                 Meaning
 ``28``         ``last_converged``    converged bit of the last committed window
 ``29``         ``busy``              a window is in progress
 ``30``         ``enabled``           ``CTRL.enable``
-``31``         ``dem_error``         the class table exceeds 126 rows (section 7.2)
+``31``         ``dem_error``         the class table exceeds 126 rows (decoder datasheet, section 5.2)
 ``43:32``      ``max_window``        longest window in cycles (saturates at 4095)
 ``51:44``      ``max_turnaround``    longest turnaround in cycles (saturates at 255)
 ``58:52``      ``last_pushed``       pushed defects of the last committed window

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. clean_signoff_2.rst  Both levels signed off from an empty build folder again
+.. clean_signoff_2.rst  Second clean sign-off run of both levels
 .. ---------------------------------------------------------------------------
 
 =================================================================

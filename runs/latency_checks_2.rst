@@ -42,5 +42,5 @@ Not checked
 ===========
 
 Only 10 corrections of ``u_part_x1`` and 16 of each ``z`` partition
-are seen without a wait, in three runs. A delay that occurs only on
+are seen without a wait, in two or three runs. A delay that occurs only on
 later windows of a run, behind other partitions, is still not seen.

@@ -112,13 +112,13 @@ Before and after
 
 The verdicts before and after this work are listed below.
 
-=======  ==================  ================================================
+=======  ==================  ====================================================
 Mutant   Sign-off verdict    Verdict now
-=======  ==================  ================================================
-96       survived            equivalent, argued and checked by monitor
-105      survived            equivalent, argued and checked by monitor
-107      survived            equivalent, argued and checked by monitor
-=======  ==================  ================================================
+=======  ==================  ====================================================
+96       survived            no output change argued, condition seen by monitor
+105      survived            no output change argued, condition seen by monitor
+107      survived            no output change argued, condition seen by monitor
+=======  ==================  ====================================================
 
 Not checked
 ===========

@@ -116,9 +116,8 @@ Status bound, func SS (``func_SS_status_bound.rpt``)::
    1084.29   slack (MET)
 
 Each session also printed four kinds of expected warning: the
-``status`` pins have no timing group (STA-9716), the ``set_max_delay``
-starts at them (STA-3441), no LEF was read, and the fill and tap cells
-are empty boxes.
+``status`` pins have no timing group, the ``set_max_delay`` starts at
+them, no LEF was read, and the fill and tap cells are empty boxes.
 
 4 Failing input
 ===============

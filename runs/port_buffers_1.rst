@@ -50,8 +50,8 @@ of their own.
 1. Every output takes a ``BUFx4_ASAP7_75t_L`` from ``buffer_ports``,
    and each chain end gets one of its own at its pin, made in the
    stitching script. Setup repair sized all the port buffers of
-   paths that met down to ``HB1xp67`` again (RSZ-0051: 1,232 cells
-   down), so nothing was gained. Flow: setup +109.8 ps at SS, hold
+   paths that met down to ``HB1xp67`` again (1,232 cells sized down),
+   so nothing was gained. Flow: setup +109.8 ps at SS, hold
    +11.3 ps at FF.
 2. As 1, and the port buffers are marked so that repair may not
    resize them. All 203 output drivers stayed ``BUFx4``. The Liberty

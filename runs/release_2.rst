@@ -115,3 +115,16 @@ The manifest is listed below, with each digest cut to 16 characters.
 
 The SS and FF parasitics of a level are one extraction, because the
 kit's rules hold one RC corner, so their digests match.
+
+5 Correction
+============
+
+Section 1 says that no file that a level's build reads changed between
+commit ``1f716fa`` and the release. The datasheet, which the sign-off
+command reads, did change in that span: its size section gained one
+sentence and the measured cells of the top and the block (16,809 and
+394,481 in place of 16,915 and 394,587). No plan or limit changed, and
+the layouts were not rebuilt. The third clean run, at commit
+``4e8ec09``, holds that datasheet and passed at both levels with every
+figure of the second run (record "Sign-off of both levels from an empty
+build folder, third run").

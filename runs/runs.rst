@@ -12,7 +12,10 @@ AWASH-SWD runs
 Each row is one run of the flow or of the sign-off command. Setup is at
 SS, hold at FF, both in ps from the flow's own report unless the row is a
 sign-off run. Overflow is global-route tiles over capacity, DRC the
-router's violations.
+router's violations. The size of a run is given as its placed cells,
+which the size check judges, because each level's area is fixed by its
+outline: since the rows of the 1.2 : 1 outline, 32,567 um2 for the
+partition and 175,733 um2 for the block (datasheet, section 9).
 
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
 Run                         Stage         WNS      TNS    Hold   Overflow  DRC  Cells       Record
@@ -33,7 +36,7 @@ swd_part place repair       3_place       +7.2     0      -6.3   --        --   
 swd_part place repair       6_final       +59.3    0      +10.3  56        0    96,345      place_repair_1.rst
 swd_top place repair        3_place       -12.6    -17    +20.4  --        --   14,088      place_repair_1.rst
 swd_top place repair        7_eco         +53.2    0      +11.3  --        0    15,611      place_repair_1.rst
-swd_part sign-off 4         whole run     +77.5    0      +9.9   --        0    96,345      part_signoff_3.rst
+swd_part sign-off 4 (FAIL)  whole run     +77.5    0      +9.9   --        0    96,345      part_signoff_3.rst
 swd_part sign-off 5 (PASS)  whole run     +77.5    0      +9.9   --        0    96,345      part_signoff_3.rst
 swd_top sign-off subsets    7_eco         +97.0    0      +10.8  --        --   15,611      top_signoff_2.rst
 both levels, flat           own checks    +39.1    0      +10.3  --        --   400,991     checks_2.rst
