@@ -23,7 +23,9 @@ from west to east between y = 179.280 um and y = 203.310 um. Two
 partitions lie north of it and their mirror images south of it. The PHY
 sits 8 um from the west edge, centered on the spine, with its pins
 facing east. The layout figures in this document are those of the
-final layout of the run record "Partition reshaped for a 1.2 : 1 die".
+final layouts of the run record "Sign-off of both levels from an empty
+build folder, fifth run", which are those of the second run built
+again.
 Its blocks are placed as listed below, with coordinates from the die's
 south-west corner.
 
@@ -196,7 +198,7 @@ feeds the grid at these sites and nowhere else. The PHY draws 50 mW
 over 6,600 um2 (7.6 W/mm2), so over the PHY and its halo
 (x = 0 to 76 um, y = 128.32 to 254.32 um) every strap of both rails
 takes a bump every 20 um. Elsewhere each rail has a bump every 40 um in
-both directions, VSS offset from VDD by 20 um in x and in y.
+both directions, VSS offset from VDD by 10 um in x and 20 um in y.
 
 =================  ======  ==========================  ===========================  =====
 Region             Rail    Columns, x (um)             Rows, y (um)                 Sites
@@ -237,7 +239,7 @@ VSS     40.50, 191.32    9.56         1.37%              14 mV (2%)
 ======  ===============  ===========  =================  ===============
 
 The figures come from the top's sign-off IR solution of the run record
-"Sign-off of both levels from an empty build folder, second run". The
+"Sign-off of both levels from an empty build folder, fifth run". The
 worst drop of the top as a whole is 10.05 mV (1.44%), and of a partition
 2.78 mV (0.40%). They rest on the estimated SRAM and PHY power of
 section 8.2.
@@ -310,10 +312,9 @@ configuration pin arrives 722 ps after the ``apb_pclk`` edge at SS in
 ``func``. The PHY's ``clk`` pin sees the clock at 479.8 to 538.3 ps at
 SS and 272.9 to 305.8 ps at FF, against 479.2 to 552.8 ps and 274.9 to
 322.9 ps at the receive register. These figures come from
-``make phy-interface`` on the final layouts of commit ``1f716fa``
-(run record "Sign-off of both levels from an empty build folder, second
-run"); the first figures are in the record "PHY interface in flat
-timing".
+``make phy-interface`` on the final layouts of the run record
+"Sign-off of both levels from an empty build folder, fifth run". The
+first figures are in the record "PHY interface in flat timing".
 
 7 Partition budgets
 ===================
@@ -363,11 +364,12 @@ reach the top's scan ports over wires, and those ports carry the top's
 450 ps delay, so the arrival at ``scan_in`` (689 ps) and the need at
 ``scan_out`` (734 ps) lie beyond the partition's 444 ps budget. The
 hold need at ``sts_data`` lies 13.3 ps ahead of the partition's zero
-budget. Flat timing is the judge at these ports.
-In ``shift`` every late figure is within the 4 ns budget. The figures
-come from the hand-off of the final layouts of commit ``1f716fa`` (run
-record "Release 1.0.1"); the first figures are in the record "First
-hand-off, partition budgets and Liberty check".
+budget. Flat timing is the judge at these ports. In ``shift`` every late figure is within the 4 ns budget. The figures
+come from ``make handoff`` on the final layouts of the run record
+"Sign-off of both levels from an empty build folder, fifth run", which
+gave the same budget table as the hand-off of release 1.0.1. The first
+figures are in the record "First hand-off, partition budgets and Liberty
+check".
 
 8 Hand-off
 ==========
@@ -421,7 +423,7 @@ netlist, it times the same paths as the project's constraints. The
 timing models are meant to be used under the SDC's 5% cell derates.
 At the east, APB and scan ports the top's models match flat timing
 within 3.0 ps at every input and output (``make check-liberty``, record
-"Sign-off of both levels from an empty build folder, second run"). The
+"Sign-off of both levels from an empty build folder, fifth run"). The
 model writer times an output by its last cell's table and leaves out the
 wire between that cell and the pin, so every output of the top is
 driven by a port buffer of its own (``BUFx4_ASAP7_75t_L``), which repair
@@ -451,7 +453,7 @@ therefore estimates:
 - the hold repair in front of the SRAM inputs, which is sized by the
   typical hold
 - the SRAM power in the IR analysis, which takes 3 mW for each SRAM
-- the partition's 90.5 mW of workload power, which the top's IR
+- the partition's 90.7 mW of workload power, which the top's IR
   estimate draws for each partition
 - the IR figures of both levels, including those at the PHY's supply
   pins

@@ -62,4 +62,8 @@ both levels, flat, clean 3  own checks    +39.6    0      +9.9   --        --   
 swd_part clean 4 (PASS)     whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_4.rst
 swd_top clean 4 (PASS)      whole run     +141.6   0      +10.3  --        0    16,809      clean_signoff_4.rst
 both levels, flat, clean 4  own checks    +39.6    0      +9.9   --        --   394,481     clean_signoff_4.rst
+swd_window, unit bench      own checks    --       --     --     --        --   --          window_gap_1.rst
+swd_part clean 5 (PASS)     whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_5.rst
+swd_top clean 5 (PASS)      whole run     +141.6   0      +10.3  --        0    16,809      clean_signoff_5.rst
+both levels, flat, clean 5  own checks    +39.6    0      +9.9   --        --   394,481     clean_signoff_5.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

@@ -11,30 +11,32 @@ partition `swd_part`, each with 11 SRAMs.
 
 ## Status
 
-This is release 1.0.1 (commit `bfa1e76`), and the block is signed off.
+This is release 1.0.1 (commit `bfa1e76`). Both levels end a whole run of
+the sign-off command with SIGNOFF PASS and every own check passes, which
+is what the specification calls signed off. One item stays open in
+`signoff/pending` (`stale_minimum`, under open items below), so the
+sign-off command's release bars were not applied, since
+`signoff run --release` fails on any open item.
+
 From an empty build folder at commit `1f716fa`, one `make signoff` built
 both levels and ended with SIGNOFF PASS at `swd_part` (28 checks) and at
 `swd_top` (30 checks, DRC and LVS included), and every own check passed,
 the Liberty check included (`runs/clean_signoff_2.rst`). The release
-commit changes nothing that a level's build reads, so that run stands
-for the release, and the hand-off was built from its layouts at the
-release commit (`runs/release_2.rst`). Release 1.0 (commit `16593a2`,
-`runs/release_1.rst`) was signed off too, but its top's timing model
-put six outputs up to 158.4 ps faster than flat timing; 1.0.1 gives
-every top output a port buffer of its own next to its pin
-(`runs/port_buffers_1.rst`). The sign-off command's release bars were
-not applied: `signoff run --release` fails on any open item, so it was
-not run while the item of `signoff/pending` stands.
+hand-off was built from those layouts (`runs/release_2.rst`). Release
+1.0 (commit `16593a2`, `runs/release_1.rst`) passed the sign-off command
+at both levels, but its own Liberty check failed, because the top's
+timing model put six outputs up to 158.4 ps faster than flat timing.
+1.0.1 gives every top output a port buffer of its own next to its pin
+(`runs/port_buffers_1.rst`).
 
-On a new build machine, a clean `make signoff` at commit `4e8ec09`
-repeated that run exactly: both levels passed again with every recorded
-figure and both layout pictures unchanged, and the hand-off views but
-the dated GDS files had the same digests (`runs/clean_signoff_3.rst`).
-A fourth clean `make signoff`, at commit `c275754`, which derives the
-size plan from a committed split of the placed cells and counts the
-corrections that reach the east pins without a wait, passed the same
-way with no figure moved (`runs/clean_signoff_4.rst`). Later commits
-change the records only.
+Three later clean runs of `make signoff` built the same layouts again
+and passed the same way, with every recorded figure and both layout
+pictures unchanged: at commit `4e8ec09` on a new build machine
+(`runs/clean_signoff_3.rst`), at `c275754`, which derives the size plan
+from a committed split of the placed cells (`runs/clean_signoff_4.rst`),
+and at `fb8b765`, which adds the window buffer's own bench to the own
+checks (`runs/clean_signoff_5.rst`). Later commits change documents and
+records only.
 
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
@@ -43,39 +45,45 @@ the tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The table compares the requirements with the figures of the runs named in
-the last column. Runs are recorded in `runs/`, and `runs/signoff.csv`
-holds the figures of the last recorded sign-off run of each level.
-The third and fourth clean runs (`runs/clean_signoff_3.rst`,
-`runs/clean_signoff_4.rst`) gave every figure of the second again. IR shares are of the 0.70 V typical supply at which
+The table compares each target of the specification with the figure of
+the run named in the last column. Runs are recorded in `runs/`, and
+`runs/signoff.csv` holds the figures of the last recorded sign-off run
+of each level. The third, fourth and fifth clean runs gave every figure
+of the second again. IR shares are of the 0.70 V typical supply at which
 sign-off solves IR.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Core clock, partition | 900 MHz at SS (1.111 ns) | func: setup +56.4 ps at SS, hold +9.2 ps at FF; shift: setup +5,602.9 ps, hold +9.2 ps | clean_signoff_2 |
-| Core clock, top | 900 MHz at SS (1.111 ns) | func: setup +141.6 ps at SS, hold +10.3 ps at FF; shift: setup +328.7 ps, hold +10.3 ps | clean_signoff_2 |
-| Flat timing, both levels | closed with extracted parasitics | func: setup +39.6 ps (SS), hold +9.9 ps (FF); shift: setup +340.2 ps, hold +9.9 ps; partition boundary setup +82.2 ps (SS), hold +35.0 ps (FF) | clean_signoff_2 |
-| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 394,600 (94,400, 17,000) | clean_signoff_2, size_split_1 |
-| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | clean_signoff_2 |
-| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | clean_signoff_2 |
-| Iteration cap | fits the window time | 7 at 12 lanes, worst window 3,074 cycles at the cap | datasheet, section 2 |
-| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1` | clean_signoff_2 |
-| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits | clean_signoff_2 |
-| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | clean_signoff_2 |
-| IR drop, partition | 1 % (its share of the block's 3 %) | 2.78 mV, 0.40 % | clean_signoff_2 |
-| IR drop, top | 2 % (its share of the block's 3 %) | 10.05 mV, 1.44 % | clean_signoff_2 |
-| IR drop at the PHY pins | 2 % (14 mV) | VDD 5.82 mV, 0.83 %; VSS 9.56 mV, 1.37 % | clean_signoff_2 |
-| PHY interface | closed at SS and FF, both modes | receive setup +336.9 ps (SS), hold +36.1 ps (FF); status bound +1,084.5 ps | clean_signoff_2 |
-| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 1.4 %) | clean_signoff_2 |
-| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | clean_signoff_2 |
-| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | clean_signoff_2 |
-| Channels between partitions | 12 um at most | 11.88 um | clean_signoff_2 |
-| Coverage | 90 % of lines and branches | partition 99.8 % / 98.9 %, top 99.1 % / 98.2 % | clean_signoff_2 |
-| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_2 |
-| DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_2 |
+| Partition, mode `func` | 900 MHz at SS (1.111 ns) | setup +56.4 ps at SS, hold +9.2 ps at FF | clean_signoff_5 |
+| Partition, mode `shift` | 100 MHz | setup +5,602.9 ps at SS, hold +9.2 ps at FF | clean_signoff_5 |
+| Top, mode `func` | 900 MHz at SS (1.111 ns) | setup +141.6 ps at SS, hold +10.3 ps at FF | clean_signoff_5 |
+| Top, mode `shift` | 100 MHz | setup +328.7 ps at SS, hold +10.3 ps at FF | clean_signoff_5 |
+| Flat timing, `func` | closed with extracted parasitics | setup +39.6 ps at SS, hold +9.9 ps at FF | clean_signoff_5 |
+| Flat timing, `shift` | closed with extracted parasitics | setup +340.2 ps at SS, hold +9.9 ps at FF | clean_signoff_5 |
+| Partition boundary, flat | closed with extracted parasitics | setup +82.2 ps at SS, hold +35.0 ps at FF | clean_signoff_5 |
+| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 394,600 (94,400, 17,000) | clean_signoff_5, size_split_1 |
+| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | clean_signoff_5 |
+| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | clean_signoff_5 |
+| Iteration cap | fits the window time | 7 at 12 lanes, budgeted at 3,074 cycles a window with the slowest legal DEM | datasheet, section 8.2 (a budget, not a run) |
+| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1` | clean_signoff_5 |
+| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits | clean_signoff_5 |
+| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | clean_signoff_5 |
+| IR drop, partition | 1 % (its share of the block's 3 %) | 2.78 mV, 0.40 % | clean_signoff_5 |
+| IR drop, top | 2 % (its share of the block's 3 %) | 10.05 mV, 1.44 % | clean_signoff_5 |
+| IR drop at the PHY pins, VDD | 2 % (14 mV) | 5.82 mV, 0.83 % | clean_signoff_5 |
+| IR drop at the PHY pins, VSS | 2 % (14 mV) | 9.56 mV, 1.37 % | clean_signoff_5 |
+| PHY receive pins | closed at SS and FF, both modes | setup +336.9 ps at SS, hold +36.1 ps at FF | clean_signoff_5 |
+| PHY status pins | bound to one core period | +1,084.5 ps at SS | clean_signoff_5 |
+| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 1.4 %) | clean_signoff_5 |
+| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | clean_signoff_5 |
+| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | clean_signoff_5 |
+| Channels between partitions | 12 um at most | 11.88 um | clean_signoff_5 |
+| Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | clean_signoff_5 |
+| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_5 |
+| DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_5 |
 | Continuous integration | about 20 minutes | 1,243 s at commit `6dc262f` and 1,264 s at `c80e1e3`, mutants of both levels included | clean_signoff_4 |
 
-The requirements' cell counts were estimates made before the design.
+The first cell counts of the block were estimates made before the design.
 The check-state array, its read and update networks and the buffers
 that repair adds set the partition's size even at 12 lanes, the end of
 the accepted range nearest the estimate. The datasheet (section 10)
@@ -90,16 +98,19 @@ These items stay open. The first is listed in `signoff/pending`.
 - A check's stale second minimum stays until its sender updates again
   (review log, C2). The reference model's `test_stale_minimum` is a
   listed miss: it sends 3 where the true minimum is 8.
-- The mutants that survive (partition 96, 105 and 107; top 14, 23, 28
+- The mutants that survive (partition 96, 105 and 107, top 14, 23, 28
   and 98) are argued to change no output in `runs/part_mutants_1.rst`
-  and `runs/top_mutants_1.rst`. No proof settled them.
+  and `runs/top_mutants_1.rst`. No proof settled them, because the
+  sign-off command's proof step gives each survivor 20 s of CPU time,
+  which ended every one of these proofs without a verdict.
 - The fixed latencies are measured by a probe that the sign-off bench
   may not hold, so they run in the own checks (`make latency`), not in
   the sign-off command's gate-level and mutant runs. A correction that
   waits in the merger behind other partitions is judged net of that
   wait, so a delay hidden inside the wait is not seen. The limit is seen
-  without a wait on 10 to 150 corrections of each partition, in three
-  of the 11 runs for all but `u_part_x0` (`runs/latency_checks_2.rst`).
+  without a wait on 10 to 150 corrections of each partition, in two or
+  three of the 11 runs for all but `u_part_x0`
+  (`runs/latency_checks_2.rst`).
 - Every SRAM figure (timing at SS and FF, 3 mW in IR) rests on the
   kit's typical-only fake SRAM views and is an estimate. The PHY's
   pin capacitances, load limit, transitions and leakage are the
@@ -107,9 +118,12 @@ These items stay open. The first is listed in `signoff/pending`.
 - Two whole rounds lost in a row are not seen by the framer, because
   the word tag carries one parity bit, so such a loss joins rounds in a
   window. The minima that a retired column sent as `min2` stay in the
-  kept checks after a window move. A round that shows a gap while slots
-  0 to 2 load is dropped, and no bench run checks that drop (review
-  log, C1 and the weaknesses beside C2).
+  kept checks after a window move (review log, C1 and the weaknesses
+  beside C2).
+- A round that shows a gap while slots 0 to 2 load is dropped. The
+  window buffer's own bench checks that rule at the buffer's ports
+  (`make window-gap`, `runs/window_gap_1.rst`), but no top-level run
+  places a gap in a load cycle.
 
 The design also has these limits, which are part of what it does:
 
@@ -118,14 +132,17 @@ The design also has these limits, which are part of what it does:
 - The iteration cap is 7 at 12 lanes, the count that fits the window
   time of 3,200 cycles.
 
-The testbench's 11 runs took 42 s in the top's sign-off run and 40 s in
-the partition's (`runs/clean_signoff_2.rst`). Nine of them load the
-whole DEM over APB at 100 MHz.
+The testbench's 11 runs took 44 s in the top's sign-off run of
+`runs/clean_signoff_5.rst` (40 s and 42 s in the second run's two
+levels). Nine of them load the whole DEM over APB at 100 MHz.
 
 The RTL is frozen at commit `4f54208`. From there on, an RTL change
 needs a reason from a report, a review finding or a failing test.
-Every figure above comes from the layouts of commit `1f716fa`, which
-the clean runs at `4e8ec09` and `c275754` built again unchanged.
+The layout and sign-off figures above come from the layouts of commit
+`1f716fa`, which the clean runs at `4e8ec09`, `c275754` and `fb8b765`
+built again unchanged. The corrected size plan comes from the split of
+those layouts (`runs/size_split_1.rst`), and the CI time from the CI
+runs named in the table.
 
 ## Layout of the repository
 
@@ -168,6 +185,7 @@ The own checks are listed below. Each has a companion target ending in
 | `make scan-shift` | a shift through every chain of both levels' netlists |
 | `make xprop` | no unknown control output after reset, RTL and synthesis netlists |
 | `make latency` | the fixed latencies at all four partitions' ports in the testbench's 11 runs, and corrections without a wait at each partition |
+| `make window-gap` | the window buffer's drop and restart rules, a gap during a load included, in a bench of its own |
 | `make phy-ir` | IR drop at the PHY's supply pins from the top's sign-off IR solution |
 | `make slvt` | SLVT share of the whole block |
 | `make flat-timing` | flat timing of both levels with extracted parasitics, both modes, SS and FF |
