@@ -233,6 +233,20 @@ Every ``-bad`` target ran once on these layouts, from 08:46:26 to
     unknown cell stops the size split
     east_valid's late rise arc, 200 ps faster, caught
 
+7 Continuous integration
+========================
+
+``.ci/run`` ran from a fresh clone of commit ``0341c2f``, which adds
+this record, with an empty build folder and an empty home folder, after
+the sign-off run had ended. It passed in 1,262 s (09:00:45 to
+09:21:47). The partition's mutant check ended after 583 s and the top's
+after 1,092 s, both with the survivors listed above, and the window
+check and its bad input ran among the other steps::
+
+    WINDOW PASS
+    gap during a load from slots 0 to 2 caught, first and following window
+    other steps exit 0, top mutant check exit 0
+
 Not checked
 ===========
 

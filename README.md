@@ -81,7 +81,7 @@ sign-off solves IR.
 | Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | clean_signoff_5 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_5 |
 | DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_5 |
-| Continuous integration | about 20 minutes | 1,243 s at commit `6dc262f` and 1,264 s at `c80e1e3`, mutants of both levels included | clean_signoff_4 |
+| Continuous integration | about 20 minutes | 1,262 s at commit `0341c2f`, mutants of both levels and the window check included | clean_signoff_5 |
 
 The first cell counts of the block were estimates made before the design.
 The check-state array, its read and update networks and the buffers
