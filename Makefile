@@ -161,33 +161,59 @@ signoff: signoff-top own-checks image-part image-top
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-steps ci-signoff ci-early
-ci-signoff:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --only lock,design,bench,coverage
+.PHONY: ci ci-steps ci-signoff ci-signoff-part ci-signoff-top ci-mutants-top ci-early ci-group-part ci-group-top
+
+# Continuous integration runs each sign-off command with fewer parallel
+# jobs than a whole run, because three of them run side by side.
+CI_JOBS ?= 5
+
+ci-signoff-part:
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/swd_part.toml --only lock,design,bench,coverage,mutants
+
+ci-signoff-top:
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/swd_top.toml --only lock,design,bench,coverage
+
+ci-signoff: ci-signoff-part ci-signoff-top
+
+# The top's mutant check writes to a folder of its own, so that it can run
+# beside the top's other function checks.
+CI_MUTANTS := $(BUILD)/ci/mutants_top
+
+ci-mutants-top:
+	rm -rf $(CI_MUTANTS) && mkdir -p $(CI_MUTANTS)
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/swd_top.toml --only mutants --out $(CI_MUTANTS)/out
 
 ci-early: ci-part
 	$(MAKE) synth-top TOP_SYNTH_PART=
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/swd_part.toml --early $(BUILD)/swd_part/3_1_place_gp.def
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/swd_top.toml --early $(BUILD)/swd_top/synth/swd_top.v
 
-ci-steps: model-test ci-signoff ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad check-size-bad \
-    latency latency-bad window-gap window-gap-bad
+# The steps fall into three groups that share no output folder: the
+# partition's function checks with the own benches, the top's function
+# checks with the early layout checks, and the top's mutant check, which
+# alone takes about 18 minutes. The groups run side by side, so that the
+# whole run stays near the longest group. Every group must pass.
+ci-group-part: model-test ci-signoff-part latency latency-bad window-gap window-gap-bad
 
-# The top's mutant check takes about as long as all other steps together,
-# so it runs beside them in a folder of its own to keep the run near 20
-# minutes. Both must pass.
-CI_MUTANTS := $(BUILD)/ci/mutants_top
+ci-group-top: ci-signoff-top ci-part ci-equiv ci-early check-floorplan-ci check-floorplan-bad check-size-bad
+
+ci-steps: ci-group-part ci-group-top ci-mutants-top
+
+CI_LOGS := $(BUILD)/ci/logs
+CI_GROUPS := ci-group-part ci-group-top ci-mutants-top
 
 ci:
-	rm -rf $(CI_MUTANTS) && mkdir -p $(CI_MUTANTS)
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/swd_top.toml --only mutants --out $(CI_MUTANTS)/out \
-	    > $(CI_MUTANTS)/signoff.log 2>&1 & mutants=$$!; \
-	steps=0; $(MAKE) ci-steps || steps=$$?; \
-	result=0; wait $$mutants || result=$$?; \
-	echo "top mutant check beside the other steps:"; cat $(CI_MUTANTS)/signoff.log; \
-	echo "other steps exit $$steps, top mutant check exit $$result"; \
-	test $$steps -eq 0 -a $$result -eq 0
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	pids=""; for group in $(CI_GROUPS); do \
+	    $(MAKE) $$group > $(CI_LOGS)/$$group.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $(CI_GROUPS); for pid in $$pids; do \
+	    result=0; wait $$pid || result=$$?; \
+	    echo "=== $$1: exit $$result"; cat $(CI_LOGS)/$$1.log; \
+	    test $$result -eq 0 || status=1; shift; \
+	done; \
+	echo "groups:"; for group in $(CI_GROUPS); do tail -n 1 $(CI_LOGS)/$$group.log | sed "s/^/  $$group: /"; done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Clean
