@@ -176,12 +176,15 @@ ci-signoff-top:
 ci-signoff: ci-signoff-part ci-signoff-top
 
 # The top's mutant check writes to a folder of its own, so that it can run
-# beside the top's other function checks.
+# beside the top's other function checks. Its simulations start about 12
+# minutes in, when the other groups have ended, and then take the cores
+# that those have left.
 CI_MUTANTS := $(BUILD)/ci/mutants_top
+CI_MUTANT_JOBS ?= 12
 
 ci-mutants-top:
 	rm -rf $(CI_MUTANTS) && mkdir -p $(CI_MUTANTS)
-	$(SIGNOFF) run -j $(CI_JOBS) signoff/swd_top.toml --only mutants --out $(CI_MUTANTS)/out
+	$(SIGNOFF) run -j $(CI_MUTANT_JOBS) signoff/swd_top.toml --only mutants --out $(CI_MUTANTS)/out
 
 ci-early: ci-part
 	$(MAKE) synth-top TOP_SYNTH_PART=
@@ -191,7 +194,7 @@ ci-early: ci-part
 # The steps fall into three groups that share no output folder: the
 # partition's function checks with the own benches, the top's function
 # checks with the early layout checks, and the top's mutant check, which
-# alone takes about 18 minutes. The groups run side by side, so that the
+# is the longest. The groups run side by side, so that the
 # whole run stays near the longest group. Every group must pass.
 ci-group-part: model-test ci-signoff-part latency latency-bad window-gap window-gap-bad
 
@@ -205,14 +208,15 @@ CI_GROUPS := ci-group-part ci-group-top ci-mutants-top
 ci:
 	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	pids=""; for group in $(CI_GROUPS); do \
-	    $(MAKE) $$group > $(CI_LOGS)/$$group.log 2>&1 & pids="$$pids $$!"; \
+	    $(MAKE) --no-print-directory $$group > $(CI_LOGS)/$$group.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	status=0; set -- $(CI_GROUPS); for pid in $$pids; do \
+	status=0; summary=""; set -- $(CI_GROUPS); for pid in $$pids; do \
 	    result=0; wait $$pid || result=$$?; \
 	    echo "=== $$1: exit $$result"; cat $(CI_LOGS)/$$1.log; \
+	    summary="$$summary  $$1 exit $$result;"; \
 	    test $$result -eq 0 || status=1; shift; \
 	done; \
-	echo "groups:"; for group in $(CI_GROUPS); do tail -n 1 $(CI_LOGS)/$$group.log | sed "s/^/  $$group: /"; done; \
+	echo "groups:$$summary"; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
