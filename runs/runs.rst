@@ -66,4 +66,5 @@ swd_window, unit bench      own checks    --       --     --     --        --   
 swd_part clean 5 (PASS)     whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_5.rst
 swd_top clean 5 (PASS)      whole run     +141.6   0      +10.3  --        0    16,809      clean_signoff_5.rst
 both levels, flat, clean 5  own checks    +39.6    0      +9.9   --        --   394,481     clean_signoff_5.rst
+CI in three groups          ci            --       --     --     --        --   --          ci_groups_1.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

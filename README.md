@@ -81,7 +81,7 @@ sign-off solves IR.
 | Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | clean_signoff_5 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_5 |
 | DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_5 |
-| Continuous integration | about 20 minutes | 1,262 s at commit `0341c2f`, mutants of both levels and the window check included | clean_signoff_5 |
+| Continuous integration | about 20 minutes | 986 s in three groups side by side at commit `ece904d` with the mutant jobs of `48239c6`, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
 
 The first cell counts of the block were estimates made before the design.
 The check-state array, its read and update networks and the buffers
@@ -90,6 +90,29 @@ the accepted range nearest the estimate. The datasheet (section 10)
 derives the corrected plan unit by unit from the split that
 `make size-split` makes of the final layouts, and `make check-size`
 holds each level to it within 10 %.
+
+## Closed
+
+These targets and findings are closed, by the runs named in the table
+above:
+
+- Every check of the sign-off command at both levels: SIGNOFF PASS at
+  `swd_part` (28 checks) and at `swd_top` (30 checks, DRC on the 2 um
+  M9 grid, antennas and LVS included).
+- Setup and hold at SS and FF in both modes, at each level, in flat
+  timing with extracted parasitics and at the partition boundary.
+- The PHY's interface at SS and FF in both modes, and IR drop at its
+  supply pins (`make phy-interface`, `make phy-ir`).
+- The fixed latencies at all four partitions (`make latency`), the
+  24-cycle turnaround and the window time.
+- The 1.2 : 1 outline and both die areas within their goals
+  (`make check-floorplan`), and placed cells against the corrected
+  size plan (`make check-size`).
+- The hand-off views with their index and manifest, and the comparison
+  of the top's Liberty arcs with flat timing (`make check-liberty`).
+- The faults of the plan review log other than N8 and C2, each covered
+  by the test or run that the log names. N8 and C2 are the stale
+  minimum of the first open item below.
 
 ## Open items
 
@@ -169,7 +192,7 @@ command `signoff`, and the ASAP7 platform under `$FLOW_HOME`.
 
 | Command | Result |
 |---|---|
-| `make ci` | what continuous integration runs (the test command) |
+| `make ci` | what continuous integration runs (the test command), in three groups side by side |
 | `make part` | `swd_part` from RTL to GDS and timing views |
 | `make top` | `swd_top` from RTL to GDS |
 | `make handoff` | hand-off views in `build/handoff` |
