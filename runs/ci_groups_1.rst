@@ -67,6 +67,8 @@ steps in series        ``0341c2f``                      09:00:45 to 09:21:47  1,
 three groups, 5 jobs   ``ece904d``                      10:42:41 to 11:02:53  1,208 s, 5 jobs  1,212 s
 three groups, 12 jobs  ``ece904d`` with the 12 jobs of  11:33:49 to 11:50:15  982 s, 12 jobs   986 s
                        ``48239c6``
+three groups, 12 jobs  ``215ffb6``, which adds this    14:02:07 to 14:15:15  785 s, 12 jobs   788 s
+                       record
 =====================  ===============================  ====================  ===============  ========
 
 With 5 jobs the first two groups ended after about 12 minutes, and the
@@ -80,6 +82,17 @@ top's 982 s in the last run::
 
     PASS  mutants      2 of 2 items passed, 652 s
     PASS  mutants      2 of 2 items passed, 982 s
+
+The fourth run, at the commit that adds this record, passed in 788 s
+and printed each group's exit status::
+
+    groups:  ci-group-part exit 0;  ci-group-top exit 0;  ci-mutants-top exit 0;
+
+Every step of it was shorter than in the third run, on the same machine
+with no other job: the top's mutant bench was built in 5.2 minutes
+(7.2 before), and the partition's mutant check took 516 s (652 before).
+The two runs differ only in documents, so runs on this machine vary by
+about a fifth, and the CI figure is given as a range.
 
 Failing input
 =============
@@ -96,8 +109,7 @@ Not checked
 ===========
 
 The times are from this machine. A host with fewer cores runs the three
-groups with less room, and the 986 s may then grow by more than the
-10% seen before. The load average was read once, at 7.9, four minutes
-into the second run, and not during the third. The summary line of
-``48239c6`` was seen on the failing input above and not in the 986 s
-run, which printed the earlier summary of ``ece904d``.
+groups with less room, and the 788 to 986 s may then grow by more than
+the 10% seen before. The load average was read once, at 7.9, four
+minutes into the second run, and not during the third or fourth. The
+cause of the spread between the third and fourth runs was not found.

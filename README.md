@@ -81,7 +81,7 @@ sign-off solves IR.
 | Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | clean_signoff_5 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_5 |
 | DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_5 |
-| Continuous integration | about 20 minutes | 986 s in three groups side by side at commit `ece904d` with the mutant jobs of `48239c6`, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
+| Continuous integration | about 20 minutes | 788 s at commit `215ffb6` and 986 s in an earlier run, in three groups side by side, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
 
 The first cell counts of the block were estimates made before the design.
 The check-state array, its read and update networks and the buffers
