@@ -47,14 +47,14 @@ model-test:
 # sign-off run that judged them.
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_LOGS := $(CHECKS)/handoff
-HANDOFF_RUN  ?= runs/clean_signoff_4.rst
+HANDOFF_RUN  ?= runs/release_3.rst
 HANDOFF_PHY  := views/link_phy
 MODES        := func shift
 
 # $(call handoff_copy,SOURCE,DESTINATION,STAGE)
 handoff_copy = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\n' "$(2)" "$(1)" "$(3)" >> $(HANDOFF_LOGS)/sources.txt
 
-.PHONY: handoff handoff-files handoff-sdc handoff-budgets
+.PHONY: handoff handoff-files handoff-sdc handoff-budgets handoff-bad
 handoff-files: part top
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/swd_top $(HANDOFF)/swd_part $(HANDOFF)/link_phy $(HANDOFF)/budgets $(HANDOFF_LOGS)
@@ -132,12 +132,37 @@ handoff-budgets: handoff-sdc
 	    --part-sdc $(foreach mode,$(MODES),$(HANDOFF)/swd_part/swd_part_$(mode).sdc) --run $(HANDOFF_RUN) \
 	    --out $(HANDOFF)/budgets/swd_part_budgets.rst
 
+# $(call handoff_index,SIGNOFF_REPORTS,OUT)
+handoff_index = $(PYTHON) scripts/handoff_index.py index --handoff $(HANDOFF) --sources $(HANDOFF_LOGS)/sources.txt \
+                --sdc-logs $(HANDOFF_LOGS) --signoff $(1) --run $(HANDOFF_RUN) --out $(2)
+
 handoff: handoff-budgets
-	$(PYTHON) scripts/handoff_index.py index --handoff $(HANDOFF) --sources $(HANDOFF_LOGS)/sources.txt \
-	    --sdc-logs $(HANDOFF_LOGS) --run $(HANDOFF_RUN) --out $(HANDOFF)/index.rst
+	$(call handoff_index,$(BUILD)/signoff,$(HANDOFF)/index.rst)
 	cd $(HANDOFF) && find . -type f ! -name manifest.sha256 -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > manifest.sha256
 	cd $(HANDOFF) && sha256sum --check --quiet manifest.sha256
 	@echo "hand-off in $(HANDOFF): $$(wc -l < $(HANDOFF)/manifest.sha256) files"
+
+# The index must refuse a top GDS that differs from the one that sign-off
+# judged, and a level without SIGNOFF PASS. Both run on copies of the
+# reports and need a built hand-off.
+HANDOFF_BAD := $(CHECKS)/handoff_bad
+
+handoff-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/digest $(HANDOFF_BAD)/verdict
+	cp -r $(BUILD)/signoff/swd_part $(BUILD)/signoff/swd_top $(HANDOFF_BAD)/digest/
+	cp -r $(BUILD)/signoff/swd_part $(BUILD)/signoff/swd_top $(HANDOFF_BAD)/verdict/
+	$(PYTHON) -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
+	    report["inputs"][sys.argv[2]] = "0" * 64; json.dump(report, open(path, "w"))' \
+	    $(HANDOFF_BAD)/digest/swd_top/report.json $(TOP_DIR)/7_eco.gds
+	$(PYTHON) -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
+	    report["verdict"] = "FAIL"; json.dump(report, open(path, "w"))' $(HANDOFF_BAD)/verdict/swd_part/report.json
+	for case in digest verdict; do \
+	    if $(call handoff_index,$(HANDOFF_BAD)/$$case,$(HANDOFF_BAD)/$$case/index.rst) > $(HANDOFF_BAD)/$$case.log; then \
+	        echo "the index accepted a bad sign-off report ($$case)"; exit 1; fi; \
+	done
+	grep -q "^FAIL  swd_top/swd_top.gds: .* differs from the file that the swd_top sign-off run judged" $(HANDOFF_BAD)/digest.log
+	grep -q "^FAIL  .*swd_part/report.json: verdict FAIL" $(HANDOFF_BAD)/verdict.log
+	@echo "hand-off refused on a changed GDS and on a level without SIGNOFF PASS"
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -5,6 +5,7 @@
 import argparse
 import collections
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -49,6 +50,37 @@ def provenance(run):
         lines.append(f'The layouts are to be judged by the sign-off run recorded in ``{run}``, '
                      f'which is not part of this checkout.')
     return ' '.join(lines)
+
+
+# The hand-off is cut only from layouts that the sign-off command passed:
+# every copied file that a level's report lists as an input must carry the
+# digest that the report gives.
+def signoff_verdicts(reports, sources):
+    rows = []
+    for level in ('swd_part', 'swd_top'):
+        path = os.path.join(reports, level, 'report.json')
+        try:
+            report = json.load(open(path))
+        except (OSError, ValueError) as error:
+            fail(f'no sign-off report of {level}: {error}')
+        if report.get('verdict') != 'PASS' or report.get('not_run'):
+            fail(f'{path}: verdict {report.get("verdict")}, not run {report.get("not_run")}')
+        inputs = report.get('inputs') or {}
+        judged = 0
+        for name, (source, _) in sources.items():
+            source = os.path.relpath(source)
+            if source not in inputs:
+                continue
+            if sha256(source) != inputs[source]:
+                fail(f'{name}: {source} differs from the file that the {level} sign-off run judged')
+            judged += 1
+        checks = report.get('checks', {}).values()
+        passed = sum(1 for check in checks if check.get('status') == 'pass')
+        idle = sum(1 for check in checks if check.get('status') == 'n/a')
+        rows.append([level, report['verdict'], report.get('version', '--'), passed, idle, judged])
+    if not any(row[-1] for row in rows):
+        fail('no hand-off file is an input of either sign-off report')
+    return rows
 
 
 def table(header, rows):
@@ -437,6 +469,8 @@ def index(arguments):
             proofs.append([f'{level}/{level}_{mode}.sdc', f'constraints/{level}_{mode}.sdc', paths, 'identical',
                            ', '.join(codes) or 'none'])
 
+    verdicts = signoff_verdicts(arguments.signoff, sources)
+
     placed, shapes, layers, empty = check_gds(os.path.join(root, 'swd_top/swd_top.gds'),
                                               os.path.join(root, 'swd_part/swd_part.gds'))
 
@@ -452,18 +486,23 @@ def index(arguments):
               'listed below. Paths count from the hand-off folder and from the build folder. The stamp '
               'is the start of the digest of the stage\'s inputs that the build recorded.')
     lines += table(['File', 'Content', 'Source', 'Stage', 'Stamp'], rows) + ['']
-    lines += title('2 Layout', '=') + ['']
+    lines += title('2 Sign-off', '=') + ['']
+    lines += paragraph('Each level\'s sign-off report was read when the hand-off was built. Both verdicts must be '
+              'SIGNOFF PASS with no check left out, and every copied file that a report lists as an input '
+              'must have the checksum that the report gives. The results are listed below.')
+    lines += table(['Level', 'Verdict', 'Version', 'Passed', 'Not applicable', 'Files judged'], verdicts) + ['']
+    lines += title('3 Layout', '=') + ['']
     lines += paragraph(f'The GDS merge of the top streams the partition layout into swd_top.gds. This was '
               f'confirmed by reading both files with KLayout: the cell swd_part is placed {placed} '
               f'times in swd_top and holds {shapes:,} shapes on {layers} layers, the same count on '
               f'every layer as the cell of swd_part.gds. The cells {", ".join(empty[:-1])} and {empty[-1]} have no shapes, '
               f'because the PHY is a black box and the kit\'s SRAMs have abstract views only. Their '
               f'layouts must be merged by the integrator.')
-    lines += title('3 Parasitics', '=') + ['']
+    lines += title('4 Parasitics', '=') + ['']
     lines += paragraph('The kit\'s extraction rules hold a single RC corner, so the SS and FF parasitics of each '
               'level come from the one extraction and their checksums match. They are delivered once '
               'a corner so that each corner\'s timing reads its own file.')
-    lines += title('4 Constraints', '=') + ['']
+    lines += title('5 Constraints', '=') + ['']
     lines += paragraph('The constraints of each mode were written by the timer after it read the mode\'s SDC on the '
               'final netlist with both corners\' parasitics and propagated clocks. Each file stands alone '
               'and names the register that each port delay counts from. Units are ps and fF. Each file '
@@ -475,11 +514,13 @@ def index(arguments):
     if notes:
         lines += paragraph('The source prints the same messages while it is read, which are quoted below.')
         lines += ['::', ''] + [f'    {message}' for message in sorted(notes)] + ['']
-    lines += title('5 Partition budgets', '=') + ['']
+    lines += title('6 Partition budgets', '=') + ['']
     lines += paragraph('The port budgets of the partition, with the flat timing that they were taken from, are in '
               'budgets/swd_part_budgets.rst.')
     with open(arguments.out, 'w') as output:
         output.write('\n'.join(lines))
+    for level, verdict, _, _, _, judged in verdicts:
+        print(f'INDEX {level}: sign-off {verdict}, {judged} hand-off files as judged')
     print(f'INDEX {len(rows)} files, swd_part placed {placed} times with {shapes} shapes, {arguments.out}')
 
 
@@ -496,6 +537,7 @@ def main():
     command.add_argument('--handoff', required=True)
     command.add_argument('--sources', required=True)
     command.add_argument('--sdc-logs', required=True)
+    command.add_argument('--signoff', required=True)
     command.add_argument('--run', required=True)
     command.add_argument('--out', required=True)
     arguments = parser.parse_args()
