@@ -79,7 +79,16 @@ check-floorplan-ci: place-part
 	$(check_part_floorplan)
 	$(if $(wildcard $(TOP_PLACED_DEF)),$(check_top_floorplan),@echo "no placed top to check")
 
-# The bad case must fail, and on each rule that it breaks.
+# The bad cases must fail, and on each rule that they break. A top without
+# four partitions and a PHY stops the top rules early, so it has a case of
+# its own.
+FLOORPLAN_BAD = tests/cases/floorplan_bad
+
+# $(call check_top_bad,DEF,LOG)
+check_top_bad = $(PYTHON) scripts/check_floorplan.py --level top --def $(FLOORPLAN_BAD)/$(1) \
+                --settings flow/top/settings.tcl --limits signoff/swd_top.limits.toml \
+                --lef $(KIT_LEFS) $(SRAM_LEFS) $(PHY_LEF) $(FLOORPLAN_BAD)/swd_part_bad.lef > $(CHECKS)/$(2)
+
 check-floorplan-bad:
 	mkdir -p $(CHECKS)
 	if $(PYTHON) scripts/check_floorplan.py --level part --def tests/cases/floorplan_bad/swd_part_bad.def \
@@ -89,7 +98,15 @@ check-floorplan-bad:
 	while read -r rule; do \
 	    grep -q "^FAIL  $$rule  " $(CHECKS)/floorplan_bad.log || { echo "not caught: $$rule"; exit 1; }; \
 	done < tests/cases/floorplan_bad/expected_failures.txt
-	@echo "bad floorplan rejected on every expected rule"
+	if $(call check_top_bad,swd_top_bad.def,floorplan_top_bad.log); then \
+	    echo "the bad top floorplan passed"; exit 1; fi
+	while read -r rule; do \
+	    grep -q "^FAIL  $$rule  " $(CHECKS)/floorplan_top_bad.log || { echo "not caught at the top: $$rule"; exit 1; }; \
+	done < $(FLOORPLAN_BAD)/expected_failures_top.txt
+	if $(call check_top_bad,swd_top_three_parts.def,floorplan_top_parts.log); then \
+	    echo "the top with three partitions passed"; exit 1; fi
+	grep -q "^FAIL  top instances  " $(CHECKS)/floorplan_top_parts.log || { echo "not caught at the top: top instances"; exit 1; }
+	@echo "bad partition and top floorplans rejected on every expected rule"
 
 # ---------------------------------------------------------------------------
 # Placed cells against the size plan
