@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. spec.rst  AWASH-SWD specification and implementation plan
+.. spec.rst  AWASH-SWD decoder datasheet
 .. ---------------------------------------------------------------------------
 
 ===========================
@@ -452,8 +452,10 @@ M6, with supply pins on M6, and the top routes on M1 to M7 with its
 power mesh on M8 and M9.
 
 The outline follows from a partition utilization of 52%. Synthesis of
-the partition gives 10,830 um2 of cells beside 5,208 um2 of macros
-(2 x 702.2 + 8 x 280.9 + 1,556.1 um2). The scan swap adds 0.073 um2 to
+the partition gave 10,830 um2 of cells beside 5,208 um2 of macros
+(2 x 702.2 + 8 x 280.9 + 1,556.1 um2) when the outline was set. The
+synthesis area report of the clean sign-off runs gives 15,993 um2 with
+the macros, or 10,785 um2 of cells. The scan swap adds 0.073 um2 to
 each of about 12,400 flip-flops, so 16,940 um2 of cells and macros at
 52% need a core of 32,580 um2. The partition's aspect is free, so it is
 chosen to give the die 1.2 : 1 once the PHY column, the channel and the
@@ -476,7 +478,7 @@ The die is therefore 175,733 um2 at 1.20 : 1, and the partition
 32,567 um2. The limits are 176,000 and 32,600 um2.
 
 The macro placer puts every block origin on a 0.048 um grid. In the
-layout the west partitions start at 84.096 um, 0.072 um east of the PHY
+layout of the clean sign-off runs the west partitions start at 84.096 um, 0.072 um east of the PHY
 column, and the east partitions at 277.632 um, 0.036 um short of the
 east edge. The channel is 11.880 um wide in the layout, within the
 12 um limit.

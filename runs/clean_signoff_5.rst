@@ -73,6 +73,7 @@ lie in 13 rules that stock blocks break too.
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS swd_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 3 Top
 =====

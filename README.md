@@ -35,8 +35,9 @@ pictures unchanged: at commit `4e8ec09` on a new build machine
 (`runs/clean_signoff_3.rst`), at `c275754`, which derives the size plan
 from a committed split of the placed cells (`runs/clean_signoff_4.rst`),
 and at `fb8b765`, which adds the window buffer's own bench to the own
-checks (`runs/clean_signoff_5.rst`). Later commits change documents and
-records only.
+checks (`runs/clean_signoff_5.rst`). Later commits change documents,
+records and the Makefile's continuous integration targets only, which
+`make signoff` does not run.
 
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
