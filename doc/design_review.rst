@@ -105,7 +105,7 @@ C1     A column retired at the window move leaves its edge sign and its     high
 C2     Two minima with one index keep a stale ``min2`` once its sender's    medium    none: still open and listed, as N8                          model ``test_stale_minimum``, a listed miss that fails on
        message grows, so messages stay too weak                                                                                                   the design as it stands
 C3     The check-state array and its read network alone exceed the          high      the size plan is derived again by unit from a split of      ``make size-split`` and ``make check-size`` on the final
-       partition's cell budget at 12 lanes                                            the final layouts (datasheet, section 10), and placed       layouts of every clean sign-off run
+       partition's cell budget at 12 lanes                                            the final layouts (datasheet, section 10), and placed       layouts of each clean sign-off run from the fourth on
                                                                                       cells are held to it within 10%
 C4     After a link disable between rounds, or 16 lost rounds, the next     high      fixed: the round number skips by the rounds missed, at      bench ``link_gap``; model ``test_framer_gaps``
        round number reads as consecutive and a window joins unrelated                 least one after a link disable and at most 14

@@ -6,10 +6,10 @@
 Continuous integration in three groups side by side
 ===================================================
 
-The requirements ask for continuous integration within about 20
-minutes. The run of commit ``0341c2f`` took 1,262 s on this machine
-(``runs/clean_signoff_5.rst``, section 7), and continuous integration
-reported 1,386 s for the same steps. The timeline of the run on this
+Continuous integration must end within about 20 minutes. The run of
+commit ``0341c2f`` took 1,262 s on this machine (record "Sign-off of
+both levels from an empty build folder, fifth run", section 7), and
+continuous integration reported 1,386 s for the same steps. The timeline of the run on this
 machine, read from the modification times of its build folder, shows
 where the time went:
 
@@ -75,10 +75,10 @@ With 5 jobs the first two groups ended after about 12 minutes, and the
 top's mutant check then ran its simulations with 5 jobs on the idle
 machine for another 8 minutes. With 12 jobs its simulations took
 11:45:03 to 11:49:10, about 4 minutes, and the first two groups ended
-at 11:45:20 and 11:45:57. Every check passed in all three runs, with
-the same survivors as the sign-off runs (partition 96, 105 and 107; top
-14, 23, 28 and 98). The partition's mutant check took 652 s and the
-top's 982 s in the last run::
+at 11:45:20 and 11:45:57. Every check passed in the first three runs, with
+the same survivors as the sign-off runs (partition 96, 105 and 107, and
+top 14, 23, 28 and 98). The partition's mutant check took 652 s and the
+top's 982 s in the third run::
 
     PASS  mutants      2 of 2 items passed, 652 s
     PASS  mutants      2 of 2 items passed, 982 s
@@ -91,8 +91,10 @@ and printed each group's exit status::
 Every step of it was shorter than in the third run, on the same machine
 with no other job: the top's mutant bench was built in 5.2 minutes
 (7.2 before), and the partition's mutant check took 516 s (652 before).
-The two runs differ only in documents, so runs on this machine vary by
-about a fifth, and the CI figure is given as a range.
+Besides documents, the fourth run's commit differs from the third
+run's only in the ``ci`` recipe of ``48239c6``, which prints each
+group's exit status and does not change what runs. Runs on this machine
+therefore vary by about a fifth, and the CI figure is given as a range.
 
 Failing input
 =============

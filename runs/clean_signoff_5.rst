@@ -9,11 +9,12 @@ Sign-off of both levels from an empty build folder, fifth run
 1 Run
 =====
 
-Commit ``fb8b765`` adds the window buffer's own bench to the own checks
-(record "Window buffer drop rules in a unit bench"), corrects figures and
-wording of the datasheet, which the sign-off command reads, and gives
-the top's own IR estimate the partition's signed-off 90.7 mW in place of
-90.5 mW. A fresh checkout of that commit ran ``make -k signoff
+Since the fourth run, the commits up to ``fb8b765`` add the window
+buffer's own bench to the own checks (``6514dfb``, record "Window
+buffer drop rules in a unit bench"), correct figures and wording of the
+datasheet and give the top's own IR estimate the partition's signed-off
+90.7 mW in place of 90.5 mW (``aca815a``), and reword a comment of the
+bump map (``fb8b765``). A fresh checkout of that commit ran ``make -k signoff
 THREADS=8`` with an empty build folder. It started at 06:42:49 and ended
 at 08:29:12 (1 h 46 min) with make's exit status 0. Both levels ended
 with SIGNOFF PASS, and every own check passed, the new window check

@@ -141,3 +141,16 @@ Liberty check"). The manifest is listed below, with each digest cut to
 
 The SS and FF parasitics of a level are one extraction, because the
 kit's rules hold one RC corner, so their digests match.
+
+5 Correction
+============
+
+Section 1 says that no file that a level's build reads changed between
+commit ``a5d3946`` and the release. Two files that the checks read did
+change in that span. Commit ``95bb21a`` added five lines to the
+datasheet's floorplan section (the partitions' origins on the macro
+placer's grid and the channel width as laid out), which no build step
+and no check reads. Commit ``f8e055a`` removed the CI-time item from
+``signoff/pending``. The sign-off command reads that list only to decide between SIGNOFF
+OPEN and SIGNOFF FAIL, so the clean run's SIGNOFF PASS at both levels
+is not changed by it. No layout, limit or constraint changed.
