@@ -23,9 +23,8 @@ from west to east between y = 179.280 um and y = 203.310 um. Two
 partitions lie north of it and their mirror images south of it. The PHY
 sits 8 um from the west edge, centered on the spine, with its pins
 facing east. The layout figures in this document are those of the
-final layouts of the run record "Sign-off of both levels from an empty
-build folder, fifth run", which are those of the second run built
-again.
+final layouts of the run record "Release 1.0.2", which are those of the
+second clean run built again.
 Its blocks are placed as listed below, with coordinates from the die's
 south-west corner.
 
@@ -239,9 +238,13 @@ VSS     40.50, 191.32    9.56         1.37%              14 mV (2%)
 ======  ===============  ===========  =================  ===============
 
 The figures come from the top's sign-off IR solution of the run record
-"Sign-off of both levels from an empty build folder, fifth run". The
-worst drop of the top as a whole is 10.05 mV (1.44%), and of a partition
-2.78 mV (0.40%). They rest on the estimated SRAM and PHY power of
+"Release 1.0.2". The worst drop of the top as a whole is 10.05 mV
+(1.44%), and of a partition 2.78 mV (0.40%), so the two levels together
+lose 12.83 mV (1.83%) of the 21 mV. Read against the SS supply of
+0.63 V, the same drops are 1.60% at the top, 0.44% in a partition,
+2.04% for both levels, and 0.92% (VDD) and 1.52% (VSS) at the PHY's
+pins. The workload power of the same run at TT is 418.2 mW for the
+block, of which 90.7 mW is each partition's and 50 mW the PHY's. These figures rest on the estimated SRAM and PHY power of
 section 8.2.
 
 5 PHY keep-out
@@ -313,8 +316,7 @@ configuration pin arrives 722 ps after the ``apb_pclk`` edge at SS in
 SS and 272.9 to 305.8 ps at FF, against 479.2 to 552.8 ps and 274.9 to
 322.9 ps at the receive register. These figures come from
 ``make phy-interface`` on the final layouts of the run record
-"Sign-off of both levels from an empty build folder, fifth run". The
-first figures are in the record "PHY interface in flat timing".
+"Release 1.0.2". The first figures are in the record "PHY interface in flat timing".
 
 7 Partition budgets
 ===================
@@ -364,10 +366,11 @@ reach the top's scan ports over wires, and those ports carry the top's
 450 ps delay, so the arrival at ``scan_in`` (689 ps) and the need at
 ``scan_out`` (734 ps) lie beyond the partition's 444 ps budget. The
 hold need at ``sts_data`` lies 13.3 ps ahead of the partition's zero
-budget. Flat timing is the judge at these ports. In ``shift`` every late figure is within the 4 ns budget. The figures
-come from ``make handoff`` on the final layouts of the run record
-"Sign-off of both levels from an empty build folder, fifth run", which
-gave the same budget table as the hand-off of release 1.0.1. The first
+budget. Flat timing is the judge at these ports. In ``shift`` every
+late figure is within the 4 ns budget. The figures come from
+``make handoff`` on the final layouts of the run record
+"Release 1.0.2", which gave the same budget table as the hand-off of
+release 1.0.1. The first
 figures are in the record "First hand-off, partition budgets and Liberty
 check".
 
@@ -423,9 +426,9 @@ netlist, it times the same paths as the project's constraints. The
 timing models are meant to be used under the SDC's 5% cell derates.
 At the east, APB and scan ports the top's models match flat timing
 within 3.0 ps at every input and output (``make check-liberty``, record
-"Sign-off of both levels from an empty build folder, fifth run"). The
-model writer times an output by its last cell's table and leaves out the
-wire between that cell and the pin, so every output of the top is
+"Release 1.0.2"). The model writer times an output by its last cell's
+table and leaves out the wire between that cell and the pin, so every
+output of the top is
 driven by a port buffer of its own (``BUFx4_ASAP7_75t_L``), which repair
 may not resize and which stays within 1.6 um of its pin, the ends of the
 top's own scan chains included (record "Top output port buffers against
@@ -436,7 +439,10 @@ The partition budgets (section 7) and their flat timing reports come
 with the views. The manifest (``manifest.sha256``) lists every file
 with its SHA-256 digest, and the index (``index.rst``) names each file
 with its content, the database and stage that it came from, the commit
-and the sign-off run that judged it.
+and the sign-off run that judged it. ``make handoff`` reads both levels'
+sign-off reports and stops unless both verdicts are SIGNOFF PASS with
+no check left out and every copied file that a report lists as an input
+has the checksum that the report gives. The index lists both verdicts.
 
 8.2 Estimates
 -------------
@@ -462,6 +468,33 @@ The GDS of both levels holds the SRAMs as their LEF views, because the
 fake macros have no layout. Two further assumptions hold for every figure.
 All timing uses one RC corner (section 8.1), and every PHY figure rests
 on the views of section 8.1 rather than on models from the PHY team.
+
+8.3 Scope of the sign-off checks
+--------------------------------
+
+The sign-off command judges the layouts and netlists within the scope
+below.
+
+- DRC runs the kit's deck on a fifth of the die's 10 um windows, drawn
+  by the command (69 of 342 for the partition and 359 of 1,794 for the
+  top). Four further draws of the partition and three of the top found
+  no marker either (record "DRC on further window draws"). The draws
+  may overlap, and the windows of no draw were not judged. Markers in
+  the rules that stock blocks also break are counted but not judged.
+- LVS traces the GDS's metal and vias to every pin, supplies included,
+  and holds each cell's layout to its library's. No device is
+  extracted, because the kit has no LVS deck. At the top the partitions
+  are traced to their pins, and their inside is judged by their own run.
+- The antenna check does not apply, because the kit has no antenna
+  rules.
+- The equivalence checks compare each final netlist with its synthesis
+  netlist and with its RTL, with the scan enable low. All are
+  proved except 126 of the partition's 39,785 compare points against
+  its RTL (the registers ``s3_total`` of the lane array), which rest on
+  64 random runs of 20,000 cycles. The scan chains are checked by a
+  shift through every chain (``make scan-shift``).
+- The SRAMs and the PHY are black boxes in the GDS of both levels, and
+  only their pins and the spacing to their metal are checked.
 
 9 Test
 ======

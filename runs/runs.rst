@@ -59,6 +59,8 @@ release 1.0.1               own checks    +39.6    0      +9.9   --        --   
 swd_part clean 3 (PASS)     whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_3.rst
 swd_top clean 3 (PASS)      whole run     +141.6   0      +10.3  --        0    16,809      clean_signoff_3.rst
 both levels, flat, clean 3  own checks    +39.6    0      +9.9   --        --   394,481     clean_signoff_3.rst
+both levels, bench          latency       --       --     --     --        --   --          latency_checks_2.rst
+both levels, size split     own checks    --       --     --     --        --   394,481     size_split_1.rst
 swd_part clean 4 (PASS)     whole run     +56.4    0      +9.2   --        0    94,418      clean_signoff_4.rst
 swd_top clean 4 (PASS)      whole run     +141.6   0      +10.3  --        0    16,809      clean_signoff_4.rst
 both levels, flat, clean 4  own checks    +39.6    0      +9.9   --        --   394,481     clean_signoff_4.rst
@@ -67,4 +69,9 @@ swd_part clean 5 (PASS)     whole run     +56.4    0      +9.2   --        0    
 swd_top clean 5 (PASS)      whole run     +141.6   0      +10.3  --        0    16,809      clean_signoff_5.rst
 both levels, flat, clean 5  own checks    +39.6    0      +9.9   --        --   394,481     clean_signoff_5.rst
 CI in three groups          ci            --       --     --     --        --   --          ci_groups_1.rst
+swd_part DRC, 4 draws       drc           --       --     --     --        0    94,418      drc_seeds_1.rst
+swd_top DRC, 3 draws        drc           --       --     --     --        0    16,809      drc_seeds_1.rst
+swd_part release 1.0.2      whole run     +56.4    0      +9.2   --        0    94,418      release_3.rst
+swd_top release 1.0.2       whole run     +141.6   0      +10.3  --        0    16,809      release_3.rst
+both levels, flat, 1.0.2    own checks    +39.6    0      +9.9   --        --   394,481     release_3.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

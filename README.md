@@ -9,79 +9,82 @@ partition `swd_part`, each with 11 SRAMs.
 
 ![swd_top layout](doc/layout.png)
 
-## Status
+## 1 Status
 
-This is release 1.0.1 (commit `bfa1e76`). Both levels end a whole run of
-the sign-off command with SIGNOFF PASS and every own check passes, which
-is what the specification calls signed off. One item stays open in
-`signoff/pending` (`stale_minimum`, under open items below), so the
-sign-off command's release bars were not applied, since
-`signoff run --release` fails on any open item.
+This is release 1.0.2 (git tag `v1.0.2`, run `release_3`). From an
+empty build folder at commit `566cdde`, one `make signoff` built both
+levels and ended with SIGNOFF PASS at `swd_part` (28 checks) and at
+`swd_top` (30 checks), and every own check passed. `make handoff` then
+built the hand-off from those layouts, after reading both verdicts.
+The block is therefore signed off: one clean `make signoff` gave
+SIGNOFF PASS at every level and the own checks passed.
 
-From an empty build folder at commit `1f716fa`, one `make signoff` built
-both levels and ended with SIGNOFF PASS at `swd_part` (28 checks) and at
-`swd_top` (30 checks, DRC and LVS included), and every own check passed,
-the Liberty check included (`runs/clean_signoff_2.rst`). The release
-hand-off was built from those layouts (`runs/release_2.rst`). Release
-1.0 (commit `16593a2`, `runs/release_1.rst`) passed the sign-off command
-at both levels, but its own Liberty check failed, because the top's
-timing model put six outputs up to 158.4 ps faster than flat timing.
-1.0.1 gives every top output a port buffer of its own next to its pin
-(`runs/port_buffers_1.rst`).
+One item stays in `signoff/pending`: `stale_minimum`, a listed miss of
+the reference model (section 4). The sign-off command's release bars
+were not applied, because `signoff run --release` fails on any open
+item.
 
-Three later clean runs of `make signoff` built the same layouts again
-and passed the same way, with every recorded figure and both layout
-pictures unchanged: at commit `4e8ec09` on a new build machine
-(`runs/clean_signoff_3.rst`), at `c275754`, which derives the size plan
-from a committed split of the placed cells (`runs/clean_signoff_4.rst`),
-and at `fb8b765`, which adds the window buffer's own bench to the own
-checks (`runs/clean_signoff_5.rst`). Later commits change documents,
-records and the Makefile's continuous integration targets only, which
-`make signoff` does not run.
+Release 1.0 (commit `16593a2`, run `release_1`) passed the sign-off
+command at both levels, but its own Liberty check failed. Release 1.0.1
+(commit `bfa1e76`, run `release_2`) gave every top output a port buffer
+next to its pin (run `port_buffers_1`) and passed. Release 1.0.2 adds
+no design change. Its hand-off is cut only from layouts that sign-off
+passed, CI installs what its floorplan check needs, and the floorplan
+check has been seen to fail at every top-level rule. The git tags
+`v1.0`, `v1.0.1` and `v1.0.2` mark the three releases.
+
+The layouts are those of commit `1f716fa` (run `clean_signoff_2`).
+Four later clean runs built them again with the same DEF, netlist and
+parasitics and passed the same way (runs `clean_signoff_3`,
+`clean_signoff_4`, `clean_signoff_5` and `release_3`).
 
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
 and a manifest. The integration notes are in `doc/integration.rst`, and
 the tools that run each step are listed in `tools/README.rst`.
 
-## Targets and results
+## 2 Targets and results
 
 The table compares each target of the specification with the figure of
-the run named in the last column. Runs are recorded in `runs/`, and
-`runs/signoff.csv` holds the figures of the last recorded sign-off run
-of each level. The third, fourth and fifth clean runs gave every figure
-of the second again. IR shares are of the 0.70 V typical supply at which
-sign-off solves IR.
+the run named in the last column. Runs are recorded in `runs/` under
+their names, and `runs/signoff.csv` holds the figures of the last
+recorded sign-off run of each level. IR shares are of the 0.70 V
+typical supply at which sign-off solves IR, with the share of the
+0.63 V slow-corner supply beside them.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Partition, mode `func` | 900 MHz at SS (1.111 ns) | setup +56.4 ps at SS, hold +9.2 ps at FF | clean_signoff_5 |
-| Partition, mode `shift` | 100 MHz | setup +5,602.9 ps at SS, hold +9.2 ps at FF | clean_signoff_5 |
-| Top, mode `func` | 900 MHz at SS (1.111 ns) | setup +141.6 ps at SS, hold +10.3 ps at FF | clean_signoff_5 |
-| Top, mode `shift` | 100 MHz | setup +328.7 ps at SS, hold +10.3 ps at FF | clean_signoff_5 |
-| Flat timing, `func` | closed with extracted parasitics | setup +39.6 ps at SS, hold +9.9 ps at FF | clean_signoff_5 |
-| Flat timing, `shift` | closed with extracted parasitics | setup +340.2 ps at SS, hold +9.9 ps at FF | clean_signoff_5 |
-| Partition boundary, flat | closed with extracted parasitics | setup +82.2 ps at SS, hold +35.0 ps at FF | clean_signoff_5 |
-| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 394,600 (94,400, 17,000) | clean_signoff_5, size_split_1 |
-| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | clean_signoff_5 |
-| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | clean_signoff_5 |
-| Iteration cap | fits the window time | 7 at 12 lanes, budgeted at 3,074 cycles a window with the slowest legal DEM | datasheet, section 8.2 (a budget, not a run) |
-| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1` | clean_signoff_5 |
-| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits | clean_signoff_5 |
-| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | clean_signoff_5 |
-| IR drop, partition | 1 % (its share of the block's 3 %) | 2.78 mV, 0.40 % | clean_signoff_5 |
-| IR drop, top | 2 % (its share of the block's 3 %) | 10.05 mV, 1.44 % | clean_signoff_5 |
-| IR drop at the PHY pins, VDD | 2 % (14 mV) | 5.82 mV, 0.83 % | clean_signoff_5 |
-| IR drop at the PHY pins, VSS | 2 % (14 mV) | 9.56 mV, 1.37 % | clean_signoff_5 |
-| PHY receive pins | closed at SS and FF, both modes | setup +336.9 ps at SS, hold +36.1 ps at FF | clean_signoff_5 |
-| PHY status pins | bound to one core period | +1,084.5 ps at SS | clean_signoff_5 |
-| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 1.4 %) | clean_signoff_5 |
-| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | clean_signoff_5 |
-| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | clean_signoff_5 |
-| Channels between partitions | 12 um at most | 11.88 um | clean_signoff_5 |
-| Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | clean_signoff_5 |
-| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | clean_signoff_5 |
-| DRC, LVS | no class beyond a stock block's | both levels 0 judged markers, LVS pass | clean_signoff_5 |
+| Partition, mode `func` | 900 MHz at SS (1.111 ns) | setup +56.4 ps at SS and +440.7 ps at FF, hold +27.2 ps at SS and +9.2 ps at FF | release_3 |
+| Partition, mode `shift` | 100 MHz | setup +5,602.9 ps at SS and +5,774.1 ps at FF, hold +27.2 ps at SS and +9.2 ps at FF | release_3 |
+| Top, mode `func` | 900 MHz at SS (1.111 ns) | setup +141.6 ps at SS and +350.2 ps at FF, hold +30.5 ps at SS and +10.3 ps at FF | release_3 |
+| Top, mode `shift` | 100 MHz | setup +328.7 ps at SS and +711.5 ps at FF, hold +30.5 ps at SS and +10.3 ps at FF | release_3 |
+| Flat timing, `func` | closed with extracted parasitics | setup +39.6 ps at SS and +332.0 ps at FF, hold +28.6 ps at SS and +9.9 ps at FF | release_3 |
+| Flat timing, `shift` | closed with extracted parasitics | setup +340.2 ps at SS and +707.1 ps at FF, hold +28.6 ps at SS and +9.9 ps at FF | release_3 |
+| Partition boundary, flat | closed with extracted parasitics | setup +82.2 ps at SS, hold +35.0 ps at FF | release_3 |
+| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 394,600 (94,400, 17,000) | release_3, size_split_1 |
+| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | release_3 |
+| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | release_3 |
+| Iteration cap | fits the window time | 7 at 12 lanes. The `unresolved` run reaches the cap with the slowest legal DEM in 3,048 cycles a window, budgeted at 3,074 (datasheet, section 8.2) | release_3 |
+| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1` | release_3 |
+| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits | release_3 |
+| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | release_3 |
+| Power for IR analysis | PHY 50 mW, each SRAM 3 mW | block 418.2 mW at TT in the workload, 90.7 mW a partition (estimates, section 4) | release_3 |
+| IR drop, partition | 1 % (7 mV), its share of the block's 3 % | 2.78 mV, 0.40 % (0.44 % of 0.63 V) | release_3 |
+| IR drop, top | 2 % (14 mV), its share of the block's 3 % | 10.05 mV, 1.44 % (1.60 % of 0.63 V) | release_3 |
+| IR drop, both levels | 3 % (21 mV) | 12.83 mV, 1.83 % (2.04 % of 0.63 V) | release_3 |
+| IR drop at the PHY pins, VDD | 2 % (14 mV) | 5.82 mV, 0.83 % (0.92 % of 0.63 V) | release_3 |
+| IR drop at the PHY pins, VSS | 2 % (14 mV) | 9.56 mV, 1.37 % (1.52 % of 0.63 V) | release_3 |
+| PHY receive pins | closed at SS and FF, both modes | setup +336.9 ps at SS, hold +36.1 ps at FF | release_3 |
+| PHY status pins | bound to one core period | +1,084.5 ps at SS | release_3 |
+| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 1.4 %) | release_3 |
+| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | release_3 |
+| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | release_3 |
+| Channels between partitions | 12 um at most | 11.88 um | release_3 |
+| Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | release_3 |
+| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | release_3 |
+| Equivalence | netlist equal to RTL | final netlist proved equal to the synthesis netlist and to the RTL at both levels, with the scan enable low, except 126 of the partition's 39,785 compare points against its RTL, which rest on 64 random runs of 20,000 cycles (section 4) | release_3 |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on the windows drawn (section 4) | release_3, drc_seeds_1 |
+| LVS | no class beyond a stock block's | pass at both levels, by a trace of metal and vias to every pin | release_3 |
 | Continuous integration | about 20 minutes | 788 s at commit `215ffb6` and 986 s in an earlier run, in three groups side by side, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
 
 The first cell counts of the block were estimates made before the design.
@@ -92,14 +95,15 @@ derives the corrected plan unit by unit from the split that
 `make size-split` makes of the final layouts, and `make check-size`
 holds each level to it within 10 %.
 
-## Closed
+## 3 Closed
 
-These targets and findings are closed, by the runs named in the table
+These targets and findings are closed by the runs named in the table
 above:
 
 - Every check of the sign-off command at both levels: SIGNOFF PASS at
   `swd_part` (28 checks) and at `swd_top` (30 checks, DRC on the 2 um
-  M9 grid, antennas and LVS included).
+  M9 grid and LVS included). The antenna check does not apply, because
+  the kit has no antenna rules.
 - Setup and hold at SS and FF in both modes, at each level, in flat
   timing with extracted parasitics and at the partition boundary.
 - The PHY's interface at SS and FF in both modes, and IR drop at its
@@ -109,45 +113,64 @@ above:
 - The 1.2 : 1 outline and both die areas within their goals
   (`make check-floorplan`), and placed cells against the corrected
   size plan (`make check-size`).
-- The hand-off views with their index and manifest, and the comparison
-  of the top's Liberty arcs with flat timing (`make check-liberty`).
-- The faults of the plan review log other than N8 and C2, each covered
-  by the test or run that the log names. N8 and C2 are the stale
-  minimum of the first open item below.
+- The hand-off views with their index and manifest, cut only from
+  layouts that sign-off passed, and the comparison of the top's Liberty
+  arcs with flat timing (`make check-liberty`).
+- The faults of the plan review log, each covered by the test or run
+  that the log names, except C2 and N8 and a remainder of C1, which
+  are the stale minima of the first open item below.
 
-## Open items
+## 4 Open items
 
 These items stay open. The first is listed in `signoff/pending`.
 
 - A check's stale second minimum stays until its sender updates again
-  (review log, C2). The reference model's `test_stale_minimum` is a
-  listed miss: it sends 3 where the true minimum is 8.
+  (review log, C2 and N8), and the minima that a retired column sent as
+  `min2` stay in the kept checks after a window move (review log, C1).
+  The reference model's `test_stale_minimum` is a listed miss: it sends
+  3 where the true minimum is 8 (`make model-test`).
 - The mutants that survive (partition 96, 105 and 107, top 14, 23, 28
-  and 98) are argued to change no output in `runs/part_mutants_1.rst`
-  and `runs/top_mutants_1.rst`. No proof settled them, because the
+  and 98) are argued to change no output in runs `part_mutants_1` and
+  `top_mutants_1`. No proof settled them. In the current runs the
   sign-off command's proof step gives each survivor 20 s of CPU time,
-  which ended every one of these proofs without a verdict.
+  which ended every one of these proofs without a verdict, and at the
+  top it does not look for differences that no output uses, because
+  the design is too large for that step.
+- The DRC deck runs on a fifth of the die's 10 um windows, drawn by the
+  sign-off command (69 of 342 for the partition and 359 of 1,794 for
+  the top). Four further draws of the partition and three of the top
+  found no marker either (run `drc_seeds_1`). The draws may overlap,
+  and the windows of no draw were not judged. Markers in the rules that
+  stock blocks also break (60,618 in the partition and 384,364 at the
+  top in the release run) are counted and not judged by the command.
+- The sign-off command's comparison of the partition's final netlist
+  with its RTL is not a full proof. 126 of its 39,785 compare points
+  (the registers `s3_total` of the lane array) rest on 64 random runs
+  of 20,000 cycles, which found no difference. The top's comparison and
+  both final netlists against synthesis are proved.
+- LVS traces the GDS's metal and vias to every pin and extracts no
+  device, because the kit has no LVS deck. At the top the partitions
+  are traced to their pins and not checked inside, which their own run
+  does. The SRAMs and the PHY are black boxes in both GDS files.
 - The fixed latencies are measured by a probe that the sign-off bench
-  may not hold, so they run in the own checks (`make latency`), not in
-  the sign-off command's gate-level and mutant runs. A correction that
-  waits in the merger behind other partitions is judged net of that
-  wait, so a delay hidden inside the wait is not seen. The limit is seen
-  without a wait on 10 to 150 corrections of each partition, in two or
-  three of the 11 runs for all but `u_part_x0`
-  (`runs/latency_checks_2.rst`).
-- Every SRAM figure (timing at SS and FF, 3 mW in IR) rests on the
-  kit's typical-only fake SRAM views and is an estimate. The PHY's
-  pin capacitances, load limit, transitions and leakage are the
+  may not hold, so they run in the own checks (`make latency`) on the
+  RTL, not in the sign-off command's gate-level and mutant runs. A
+  correction that waits in the merger behind other partitions is judged
+  net of that wait, so a delay hidden inside the wait is not seen. The
+  limit is seen without a wait on 10 to 150 corrections of each
+  partition, in two or three of the 11 runs for all but `u_part_x0`
+  (run `latency_checks_2`).
+- Every SRAM figure (timing at SS and FF, 3 mW in IR and power) rests
+  on the kit's typical-only fake SRAM views and is an estimate. The
+  PHY's pin capacitances, load limit, transitions and leakage are the
   project's own until the PHY team delivers its views.
 - Two whole rounds lost in a row are not seen by the framer, because
   the word tag carries one parity bit, so such a loss joins rounds in a
-  window. The minima that a retired column sent as `min2` stay in the
-  kept checks after a window move (review log, C1 and the weaknesses
-  beside C2).
+  window.
 - A round that shows a gap while slots 0 to 2 load is dropped. The
   window buffer's own bench checks that rule at the buffer's ports
-  (`make window-gap`, `runs/window_gap_1.rst`), but no top-level run
-  places a gap in a load cycle.
+  (`make window-gap`, run `window_gap_1`), but no top-level run places
+  a gap in a load cycle.
 
 The design also has these limits, which are part of what it does:
 
@@ -156,19 +179,17 @@ The design also has these limits, which are part of what it does:
 - The iteration cap is 7 at 12 lanes, the count that fits the window
   time of 3,200 cycles.
 
-The testbench's 11 runs took 44 s in the top's sign-off run of
-`runs/clean_signoff_5.rst` (40 s and 42 s in the second run's two
-levels). Nine of them load the whole DEM over APB at 100 MHz.
+The testbench's 11 runs took 45 s and 49 s in the two levels' sign-off
+runs of `release_3`, which shared the machine with the DRC draws, and
+44 s at the top in `clean_signoff_5`. Nine of them load the whole DEM
+over APB at 100 MHz.
 
 The RTL is frozen at commit `4f54208`. From there on, an RTL change
 needs a reason from a report, a review finding or a failing test.
-The layout and sign-off figures above come from the layouts of commit
-`1f716fa`, which the clean runs at `4e8ec09`, `c275754` and `fb8b765`
-built again unchanged. The corrected size plan comes from the split of
-those layouts (`runs/size_split_1.rst`), and the CI time from the CI
-runs named in the table.
 
-## Layout of the repository
+## 5 Layout of the repository
+
+The folders of the repository are listed below.
 
 | Folder | Content |
 |---|---|
@@ -177,7 +198,7 @@ runs named in the table.
 | `views/link_phy/` | LEF, Liberty (SS, TT, FF) and Verilog stub of the PHY |
 | `tb/` | self-checking top-level testbench and the PHY's behavioural model |
 | `model/` | bit-exact reference model and the generator of `tests/cases` |
-| `tests/` | vectors written by the project (`tests/cases`), scan and four-state benches |
+| `tests/` | vectors and bad inputs written by the project (`tests/cases`), scan, four-state, latency and window benches |
 | `constraints/` | SDC of each level: the flow's own and one for each sign-off mode |
 | `flow/` | layout scripts, one a stage, and the settings of each level |
 | `tools/` | synthesis scripts, tool commands and the tool list (see `tools/README.rst`) |
@@ -186,22 +207,24 @@ runs named in the table.
 | `doc/` | specification, interface, integration notes and review log |
 | `runs/` | table of layout runs and a record of each run that decided something |
 
-## Building
+## 6 Building
 
 The flow needs the tools listed in `tools/README.rst`, the sign-off
-command `signoff`, and the ASAP7 platform under `$FLOW_HOME`.
+command `signoff`, and the ASAP7 platform under `$FLOW_HOME`. The main
+targets are listed below.
 
 | Command | Result |
 |---|---|
 | `make ci` | what continuous integration runs (the test command), in three groups side by side |
 | `make part` | `swd_part` from RTL to GDS and timing views |
 | `make top` | `swd_top` from RTL to GDS |
-| `make handoff` | hand-off views in `build/handoff` |
+| `make handoff` | hand-off views in `build/handoff`, only from layouts that sign-off passed |
 | `make signoff` | every level from a clean checkout, then `signoff run --record` on each level, the own checks and the layout pictures |
 | `make own-checks` | the project's own checks on the built layouts (below) |
 
 The own checks are listed below. Each has a companion target ending in
-`-bad` that must see it fail on a bad input.
+`-bad` that must see it fail on a bad input, and `make handoff-bad`
+does the same for the hand-off's reading of the sign-off verdicts.
 
 | Command | Check |
 |---|---|
