@@ -69,6 +69,7 @@ three groups, 12 jobs  ``ece904d`` with the 12 jobs of  11:33:49 to 11:50:15  98
                        ``48239c6``
 three groups, 12 jobs  ``215ffb6``, which adds this    14:02:07 to 14:15:15  785 s, 12 jobs   788 s
                        record
+three groups, 12 jobs  ``dc2c51d``, release 1.0.2       17:22:35 to 17:39:06  986 s, 12 jobs   991 s
 =====================  ===============================  ====================  ===============  ========
 
 With 5 jobs the first two groups ended after about 12 minutes, and the
@@ -96,6 +97,15 @@ run's only in the ``ci`` recipe of ``48239c6``, which prints each
 group's exit status and does not change what runs. Runs on this machine
 therefore vary by about a fifth, and the CI figure is given as a range.
 
+The fifth run, at the commit of release 1.0.2, passed in 991 s. Its
+``.ci/run`` installs numpy where ``python3`` lacks it, which this
+machine did not need, and the top group checks the bad top floorplans.
+Its groups ended at 17:34:33 (partition), 17:34:38
+(top) and 17:39:02 (top mutants)::
+
+    bad partition and top floorplans rejected on every expected rule
+    groups:  ci-group-part exit 0;  ci-group-top exit 0;  ci-mutants-top exit 0;
+
 Failing input
 =============
 
@@ -111,7 +121,7 @@ Not checked
 ===========
 
 The times are from this machine. A host with fewer cores runs the three
-groups with less room, and the 788 to 986 s may then grow by more than
+groups with less room, and the 788 to 991 s may then grow by more than
 the 10% seen before. The load average was read once, at 7.9, four
 minutes into the second run, and not during the third or fourth. The
 cause of the spread between the third and fourth runs was not found.
