@@ -59,3 +59,31 @@ equiv-part: place-part
 	cd $$(realpath $(PART_EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1 \
 	    || { tail -n 20 equiv.log; exit 1; }
 	tail -n 1 $(PART_EQUIV_DIR)/equiv.log
+
+# ---------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL (eqcheck)
+# ---------------------------------------------------------------------------
+# The sign-off command's RTL comparison leaves 126 compare points of the
+# lane array to random cycles, so the final netlist is proved here as well.
+# Filler, tap and decap cells have no function and are dropped by the
+# checker.
+PART_EQUIV_FINAL  = $(PART_DIR)/equiv_final
+PART_EQUIV_BAD    = $(PART_DIR)/equiv_bad
+
+.PHONY: equiv-final equiv-final-bad
+equiv-final: final-part
+	$(MAKE) --no-print-directory equiv-part PART_EQUIV_NETLIST=$(PART_DIR)/6_final.v PART_EQUIV_DIR=$(PART_EQUIV_FINAL)
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(PART_EQUIV_FINAL)/equiv.log
+	@echo "final netlist of swd_part proved equal to the RTL"
+
+# The buffer that drives cor_valid becomes an inverter, so the proof must fail.
+equiv-final-bad: final-part
+	rm -rf $(PART_EQUIV_BAD) && mkdir -p $(PART_EQUIV_BAD)
+	perl -0pe 's/ BUFx\d+f?_ASAP7_75t_(\w) (\S+ \(\.A\(\S+\),\n\s*\.Y\(cor_valid\)\);)/ INVx2_ASAP7_75t_$$1 $$2/' \
+	    $(PART_DIR)/6_final.v > $(PART_EQUIV_BAD)/6_final.v
+	! cmp -s $(PART_DIR)/6_final.v $(PART_EQUIV_BAD)/6_final.v
+	if $(MAKE) --no-print-directory equiv-part PART_EQUIV_NETLIST=$(PART_EQUIV_BAD)/6_final.v \
+	    PART_EQUIV_DIR=$(PART_EQUIV_BAD)/run > $(PART_EQUIV_BAD)/make.log 2>&1; then \
+	    echo "the checker passed a netlist with cor_valid inverted"; exit 1; fi
+	grep "Verdict: NOT-EQUIVALENT" $(PART_EQUIV_BAD)/run/equiv.log
+	@echo "inverted cor_valid caught by the final netlist's proof"
