@@ -54,7 +54,8 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
         xprop-bad latency latency-bad window-gap window-gap-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
         check-size-bad size-split size-split-bad check-liberty check-liberty-bad scan-shift-bad phy-ir-bad slvt-bad flat-timing-bad
 
-own-checks: check-floorplan scan-shift xprop latency window-gap phy-ir slvt flat-timing phy-interface check-size size-split check-liberty
+own-checks: check-floorplan scan-shift xprop latency window-gap phy-ir slvt flat-timing phy-interface check-size size-split check-liberty \
+            equiv-final
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan rules of the placed design
