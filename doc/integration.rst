@@ -491,8 +491,11 @@ below.
   netlist and with its RTL, with the scan enable low. All are
   proved except 126 of the partition's 39,785 compare points against
   its RTL (the registers ``s3_total`` of the lane array), which rest on
-  64 random runs of 20,000 cycles. The scan chains are checked by a
-  shift through every chain (``make scan-shift``).
+  64 random runs of 20,000 cycles. The project's equivalence checker
+  proves the partition's final netlist equal to its RTL in full
+  (``make equiv-final``, record "Equivalence proof of the routed
+  partition"). The scan chains are checked by a shift through every
+  chain (``make scan-shift``).
 - The SRAMs and the PHY are black boxes in the GDS of both levels, and
   only their pins and the spacing to their metal are checked.
 

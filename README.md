@@ -33,6 +33,11 @@ passed, CI installs what its floorplan check needs, and the floorplan
 check has been seen to fail at every top-level rule. The git tags
 `v1.0`, `v1.0.1` and `v1.0.2` mark the three releases.
 
+Commits after the release add the equivalence proof of the
+partition's final netlist to the own checks (`make equiv-final`). It
+was run once on the release layouts and passed (run `equiv_final_1`),
+but no clean `make signoff` has run it yet.
+
 The layouts are those of commit `1f716fa` (run `clean_signoff_2`).
 Four later clean runs built them again with the same DEF, netlist and
 parasitics and passed the same way (runs `clean_signoff_3`,
@@ -82,7 +87,7 @@ typical supply at which sign-off solves IR, with the share of the
 | Channels between partitions | 12 um at most | 11.88 um | release_3 |
 | Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | release_3 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | release_3 |
-| Equivalence | netlist equal to RTL | final netlist proved equal to the synthesis netlist and to the RTL at both levels, with the scan enable low, except 126 of the partition's 39,785 compare points against its RTL, which rest on 64 random runs of 20,000 cycles (section 4) | release_3 |
+| Equivalence | netlist equal to RTL | final netlist proved equal to the synthesis netlist and to the RTL at both levels by the sign-off command, with the scan enable low, except 126 of the partition's 39,785 compare points, which rest on 64 random runs of 20,000 cycles. The equivalence checker proves the partition's final netlist equal to the RTL in full | release_3, equiv_final_1 |
 | DRC | no class beyond a stock block's | 0 judged markers at both levels, on the windows drawn (section 4) | release_3, drc_seeds_1 |
 | LVS | no class beyond a stock block's | pass at both levels, by a trace of metal and vias to every pin | release_3 |
 | Continuous integration | about 20 minutes | 991 s at the release commit, 788 s and 986 s in earlier runs, in three groups side by side, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
@@ -116,6 +121,11 @@ above:
 - The hand-off views with their index and manifest, cut only from
   layouts that sign-off passed, and the comparison of the top's Liberty
   arcs with flat timing (`make check-liberty`).
+- The partition's final netlist against its RTL. The sign-off
+  command's comparison leaves 126 of its 39,785 compare points (the
+  registers `s3_total` of the lane array) to 64 random runs, and the
+  equivalence checker proves the whole netlist equal to the RTL with
+  the scan enable low (`make equiv-final`, run `equiv_final_1`).
 - The faults of the plan review log, each covered by the test or run
   that the log names, except C2 and N8 and a remainder of C1, which
   are the stale minima of the first open item below.
@@ -143,11 +153,6 @@ These items stay open. The first is listed in `signoff/pending`.
   and the windows of no draw were not judged. Markers in the rules that
   stock blocks also break (60,618 in the partition and 384,364 at the
   top in the release run) are counted and not judged by the command.
-- The sign-off command's comparison of the partition's final netlist
-  with its RTL is not a full proof. 126 of its 39,785 compare points
-  (the registers `s3_total` of the lane array) rest on 64 random runs
-  of 20,000 cycles, which found no difference. The top's comparison and
-  both final netlists against synthesis are proved.
 - LVS traces the GDS's metal and vias to every pin and extracts no
   device, because the kit has no LVS deck. At the top the partitions
   are traced to their pins and not checked inside, which their own run
@@ -240,6 +245,7 @@ does the same for the hand-off's reading of the sign-off verdicts.
 | `make check-size` | placed cells of each level against the size plan |
 | `make size-split` | placed cells of each level by unit of the size plan |
 | `make check-liberty` | the top's Liberty arcs at the east, APB and scan ports against flat timing |
+| `make equiv-final` | the partition's final netlist against its RTL, by the equivalence checker |
 
 `build/` is the output folder. Every result can be rebuilt from the
 committed files, and each stage is redone when the content of its inputs
