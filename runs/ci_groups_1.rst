@@ -70,6 +70,7 @@ three groups, 12 jobs  ``ece904d`` with the 12 jobs of  11:33:49 to 11:50:15  98
 three groups, 12 jobs  ``215ffb6``, which adds this    14:02:07 to 14:15:15  785 s, 12 jobs   788 s
                        record
 three groups, 12 jobs  ``dc2c51d``, release 1.0.2       17:22:35 to 17:39:06  986 s, 12 jobs   991 s
+three groups, 12 jobs  ``ad21ba1``                      18:02:32 to 18:18:10  934 s, 12 jobs   938 s
 =====================  ===============================  ====================  ===============  ========
 
 With 5 jobs the first two groups ended after about 12 minutes, and the
@@ -105,6 +106,10 @@ Its groups ended at 17:34:33 (partition), 17:34:38
 
     bad partition and top floorplans rejected on every expected rule
     groups:  ci-group-part exit 0;  ci-group-top exit 0;  ci-mutants-top exit 0;
+
+The sixth run, at the commit that adds the final netlist's equivalence
+proof to the own checks, passed in 938 s. That proof is not part of
+CI, which proves the placed netlist instead.
 
 Failing input
 =============
