@@ -51,10 +51,10 @@ logged = status=0; $(1) > $(2) 2>&1 || status=$$?; tail -n 40 $(2); test $$statu
 
 .PHONY: own-checks check-floorplan check-floorplan-part check-floorplan-top check-floorplan-ci \
         check-floorplan-bad scan-shift scan-shift-part scan-shift-top xprop xprop-rtl xprop-netlist \
-        xprop-bad latency latency-bad window-gap window-gap-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
+        xprop-bad latency latency-bad latency-netlist latency-netlist-bad window-gap window-gap-bad phy-ir slvt flat-timing phy-interface phy-interface-bad check-size \
         check-size-bad size-split size-split-bad check-liberty check-liberty-bad scan-shift-bad phy-ir-bad slvt-bad flat-timing-bad
 
-own-checks: check-floorplan scan-shift xprop latency window-gap phy-ir slvt flat-timing phy-interface check-size size-split check-liberty \
+own-checks: check-floorplan scan-shift xprop latency latency-netlist window-gap phy-ir slvt flat-timing phy-interface check-size size-split check-liberty \
             equiv-final
 
 # ---------------------------------------------------------------------------
@@ -246,24 +246,40 @@ BENCH_FILES   = tb/swd_tb_apb.sv tb/swd_tb_east.sv tb/swd_tb_protocol.sv tb/swd_
 latency_list = $(PYTHON) scripts/file_list.py $(CHECKS)/latency/bench.f --design $(TOP_DESIGN) --drop $(PHY_VIEW) \
                models/ICGx1_ASAP7_75t_L.v $(SRAM_MODELS) $(PHY_MODEL) $(BENCH_FILES) $(LATENCY_PROBE)
 
-# $(call latency_run,TEST,LOG,PLUSARGS)
-latency_run = { cat $(CHECKS)/latency/bench.f; echo +test=$(1); $(foreach arg,$(3),echo $(arg);) } \
-              > $(CHECKS)/latency/$(1).f; $(call simulate,$(CHECKS)/latency/$(1).f,swd_tb,) > $(2) 2>&1
+# The same runs on the final netlists of both levels, with the kit's cell
+# models. The probe is bound by module, so it finds the partitions there.
+LATENCY_NETLIST = $(CHECKS)/latency_netlist
+latency_netlist_list = $(PYTHON) scripts/file_list.py $(LATENCY_NETLIST)/bench.f \
+                       $(CELL_MODELS) $(SRAM_MODELS) $(PHY_MODEL) $(PART_NETLIST) $(TOP_NETLIST) \
+                       $(BENCH_FILES) $(LATENCY_PROBE)
 
-latency:
-	mkdir -p $(CHECKS)/latency
-	$(latency_list)
-	status=0; \
+# $(call latency_run,TEST,LOG,PLUSARGS[,FOLDER,SIMULATE]): the RTL by default
+latency_run = { cat $(or $(4),$(CHECKS)/latency)/bench.f; echo +test=$(1); $(foreach arg,$(3),echo $(arg);) } \
+              > $(or $(4),$(CHECKS)/latency)/$(1).f; \
+              $(call $(or $(5),simulate),$(or $(4),$(CHECKS)/latency)/$(1).f,swd_tb,) > $(2) 2>&1
+
+# $(call latency_all,FOLDER,SIMULATE): every run, each with the figures of all four partitions
+latency_all = status=0; \
 	for test in $(LATENCY_TESTS); do \
-	    log=$(CHECKS)/latency/$$test.log; \
-	    $(call latency_run,$$test,$$log,) || true; \
+	    log=$(1)/$$test.log; \
+	    $(call latency_run,$$test,$$log,,$(1),$(2)) || true; \
 	    figures=$$(grep -c "latency u_part_.*: PHY pins to syn_\* [0-9]" $$log || true); \
 	    if grep -q "^BENCH PASS" $$log && [ "$$figures" -eq 4 ]; then echo "PASS  $$test"; \
 	    else echo "FAIL  $$test: $$figures of 4 partitions measured"; grep "BENCH FAIL\|latency" $$log | head -n 5; status=1; fi; \
 	    grep "latency u_part_" $$log | sed 's/^.*latency /    /'; \
 	done; \
-	$(call unwaited,$(addprefix $(CHECKS)/latency/,$(addsuffix .log,$(LATENCY_TESTS)))) || status=1; \
+	$(call unwaited,$(addprefix $(1)/,$(addsuffix .log,$(LATENCY_TESTS)))) || status=1; \
 	exit $$status
+
+latency:
+	mkdir -p $(CHECKS)/latency
+	$(latency_list)
+	$(call latency_all,$(CHECKS)/latency,simulate)
+
+latency-netlist: $(CELL_MODELS) final-part eco-top
+	mkdir -p $(LATENCY_NETLIST)
+	$(latency_netlist_list)
+	$(call latency_all,$(LATENCY_NETLIST),simulate_netlist)
 
 # Beats that waited behind others are judged net of the wait, so the limit
 # is seen alone only on beats that did not wait. Every partition needs some.
@@ -305,6 +321,21 @@ latency-bad:
 	sed '/latency u_part_z1:/ s/([0-9]* without a wait/(0 without a wait/' $(LATENCY_BAD)_limit.log > $(LATENCY_BAD)_unwaited.log
 	if $(call unwaited,$(LATENCY_BAD)_unwaited.log); then echo "partition without unwaited corrections passed"; exit 1; fi
 	@echo "partition without unwaited corrections caught"
+
+# On the netlists, a limit of 3 cycles must fail both latencies at every
+# partition, so the figures there are judged as on the RTL.
+latency-netlist-bad: $(CELL_MODELS) final-part eco-top
+	mkdir -p $(LATENCY_NETLIST)
+	$(latency_netlist_list)
+	$(call latency_run,basic,$(LATENCY_NETLIST)/bad_limit.log,+latency_limit=3,$(LATENCY_NETLIST),simulate_netlist) || true
+	if grep -q "^BENCH PASS" $(LATENCY_NETLIST)/bad_limit.log; then echo "the netlist bench passed a limit of 3"; exit 1; fi
+	for part in u_part_x0 u_part_x1 u_part_z0 u_part_z1; do \
+	    grep -q "$$part: PHY pins to syn_\* in 4 cycles, limit 3" $(LATENCY_NETLIST)/bad_limit.log \
+	        || { echo "syndrome limit not caught on the netlists: $$part"; exit 1; }; \
+	    grep -q "$$part: cor_\* to east_\* in 4 cycles, limit 3" $(LATENCY_NETLIST)/bad_limit.log \
+	        || { echo "correction limit not caught on the netlists: $$part"; exit 1; }; \
+	done
+	@echo "latency above a limit of 3 caught on the netlists at every partition, both latencies"
 
 # ---------------------------------------------------------------------------
 # Window buffer at a gap during a load

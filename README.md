@@ -70,8 +70,8 @@ typical supply at which sign-off solves IR, with the share of the
 | SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | release_3 |
 | Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | release_3 |
 | Iteration cap | fits the window time | 7 at 12 lanes. The `unresolved` run reaches the cap with the slowest legal DEM in 3,048 cycles a window, budgeted at 3,074 (datasheet, section 8.2) | release_3 |
-| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1` | release_3 |
-| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits | release_3 |
+| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1`, in the RTL and the final netlists | release_3, latency_checks_3 |
+| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits, in the RTL and the final netlists | release_3, latency_checks_3 |
 | Posteriors to next first read | 24 cycles | at most 9 cycles at all four | release_3 |
 | Power for IR analysis | PHY 50 mW, each SRAM 3 mW | block 418.2 mW at TT in the workload, 90.7 mW a partition (estimates, section 4) | release_3 |
 | IR drop, partition | 1 % (7 mV), its share of the block's 3 % | 2.78 mV, 0.40 % (0.44 % of 0.63 V) | release_3 |
@@ -113,8 +113,9 @@ above:
   timing with extracted parasitics and at the partition boundary.
 - The PHY's interface at SS and FF in both modes, and IR drop at its
   supply pins (`make phy-interface`, `make phy-ir`).
-- The fixed latencies at all four partitions (`make latency`), the
-  24-cycle turnaround and the window time.
+- The fixed latencies at all four partitions, on the RTL and on the
+  final netlists (`make latency`, `make latency-netlist`), the 24-cycle
+  turnaround and the window time.
 - The 1.2 : 1 outline and both die areas within their goals
   (`make check-floorplan`), and placed cells against the corrected
   size plan (`make check-size`).
@@ -158,13 +159,14 @@ These items stay open. The first is listed in `signoff/pending`.
   are traced to their pins and not checked inside, which their own run
   does. The SRAMs and the PHY are black boxes in both GDS files.
 - The fixed latencies are measured by a probe that the sign-off bench
-  may not hold, so they run in the own checks (`make latency`) on the
-  RTL, not in the sign-off command's gate-level and mutant runs. A
-  correction that waits in the merger behind other partitions is judged
-  net of that wait, so a delay hidden inside the wait is not seen. The
-  limit is seen without a wait on 10 to 150 corrections of each
-  partition, in two or three of the 11 runs for all but `u_part_x0`
-  (run `latency_checks_2`).
+  may not hold, so they run in the own checks, on the RTL (`make
+  latency`) and on the final netlists of both levels at zero delay
+  (`make latency-netlist`, run `latency_checks_3`), not in the sign-off
+  command's own gate-level and mutant runs. A correction that waits in
+  the merger behind other partitions is judged net of that wait, so a
+  delay hidden inside the wait is not seen. The limit is seen without a
+  wait on 10 to 150 corrections of each partition, in two or three of
+  the 11 runs for all but `u_part_x0` (run `latency_checks_2`).
 - Every SRAM figure (timing at SS and FF, 3 mW in IR and power) rests
   on the kit's typical-only fake SRAM views and is an estimate. The
   PHY's pin capacitances, load limit, transitions and leakage are the
@@ -237,6 +239,7 @@ does the same for the hand-off's reading of the sign-off verdicts.
 | `make scan-shift` | a shift through every chain of both levels' netlists |
 | `make xprop` | no unknown control output after reset, RTL and synthesis netlists |
 | `make latency` | the fixed latencies at all four partitions' ports in the testbench's 11 runs, and corrections without a wait at each partition |
+| `make latency-netlist` | the same runs on the final netlists of both levels, with the kit's cell models at zero delay |
 | `make window-gap` | the window buffer's drop and restart rules, a gap during a load included, in a bench of its own |
 | `make phy-ir` | IR drop at the PHY's supply pins from the top's sign-off IR solution |
 | `make slvt` | SLVT share of the whole block |
