@@ -76,4 +76,7 @@ swd_top release 1.0.2       whole run     +141.6   0      +10.3  --        0    
 both levels, flat, 1.0.2    own checks    +39.6    0      +9.9   --        --   394,481     release_3.rst
 swd_part final netlist      equivalence   --       --     --     --        --   94,418      equiv_final_1.rst
 both levels, final netlist  latency       --       --     --     --        --   394,481     latency_checks_3.rst
+swd_part release 1.0.3      whole run     +56.4    0      +9.2   --        0    94,418      release_4.rst
+swd_top release 1.0.3       whole run     +141.6   0      +10.3  --        0    16,809      release_4.rst
+both levels, flat, 1.0.3    own checks    +39.6    0      +9.9   --        --   394,481     release_4.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================
