@@ -477,9 +477,10 @@ below.
 
 - DRC runs the kit's deck on a fifth of the die's 10 um windows, drawn
   by the command (69 of 342 for the partition and 359 of 1,794 for the
-  top). Four further draws of the partition and three of the top found
-  no marker either (record "DRC on further window draws"). The draws
-  may overlap, and the windows of no draw were not judged. Markers in
+  top). Nine different draws of the partition and six of the top found
+  no marker on the release layouts (records "DRC on further window
+  draws" and "DRC of the release 1.0.3 layouts on more draws"). The
+  draws may overlap, and the windows of no draw were not judged. Markers in
   the rules that stock blocks also break are counted but not judged.
 - LVS traces the GDS's metal and vias to every pin, supplies included,
   and holds each cell's layout to its library's. No device is

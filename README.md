@@ -89,7 +89,7 @@ typical supply at which sign-off solves IR, with the share of the
 | Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | release_4 |
 | Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | release_4 |
 | Equivalence | netlist equal to RTL | final netlist proved equal to the synthesis netlist and to the RTL at both levels by the sign-off command, with the scan enable low, except 126 of the partition's 39,785 compare points, which rest on 64 random runs of 20,000 cycles. The equivalence checker proves the partition's final netlist equal to the RTL in full | release_4, equiv_final_1 |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels, on the windows drawn (section 4) | release_4, drc_seeds_1 |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on the windows drawn (section 4) | release_4, drc_seeds_1, drc_seeds_2 |
 | LVS | no class beyond a stock block's | pass at both levels, by a trace of metal and vias to every pin | release_4 |
 | Continuous integration | about 20 minutes | 931 s at the commit of release 1.0.3 and 991 s at that of release 1.0.2, 788 s to 986 s in earlier runs, in three groups side by side, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
 
@@ -148,13 +148,14 @@ These items stay open. The first is listed in `signoff/pending`.
   which ended every one of these proofs without a verdict, and at the
   top it does not look for differences that no output uses, because
   the design is too large for that step.
-- The DRC deck runs on a fifth of the die's 10 um windows, drawn by the
-  sign-off command (69 of 342 for the partition and 359 of 1,794 for
-  the top). Four further draws of the partition and three of the top
-  found no marker either (run `drc_seeds_1`). The draws may overlap,
-  and the windows of no draw were not judged. Markers in the rules that
-  stock blocks also break (60,618 in the partition and 384,364 at the
-  top in the release run) are counted and not judged by the command.
+- The DRC deck runs on a fifth of the die's 10 um windows, drawn by
+  the sign-off command (69 of 342 for the partition and 359 of 1,794 for
+  the top). On the release layouts, nine different draws of the
+  partition and six of the top found no marker (runs `release_4`,
+  `drc_seeds_1` and `drc_seeds_2`). The draws may overlap, and the
+  windows of no draw were not judged. Markers in the rules that stock
+  blocks also break (60,618 in the partition and 384,364 at the top in
+  the release run) are counted and not judged by the command.
 - LVS traces the GDS's metal and vias to every pin and extracts no
   device, because the kit has no LVS deck. At the top the partitions
   are traced to their pins and not checked inside, which their own run
