@@ -72,6 +72,7 @@ three groups, 12 jobs  ``215ffb6``, which adds this    14:02:07 to 14:15:15  785
 three groups, 12 jobs  ``dc2c51d``, release 1.0.2       17:22:35 to 17:39:06  986 s, 12 jobs   991 s
 three groups, 12 jobs  ``ad21ba1``                      18:02:32 to 18:18:10  934 s, 12 jobs   938 s
 three groups, 12 jobs  ``3b158c4``, release 1.0.3       22:13:53 to 22:29:24  927 s, 12 jobs   931 s
+three groups, 12 jobs  ``cd74eec``                      23:36:44 to 23:52:30  942 s, 12 jobs   946 s
 =====================  ===============================  ====================  ===============  ========
 
 With 5 jobs the first two groups ended after about 12 minutes, and the
@@ -116,6 +117,8 @@ The seventh run, at the commit of release 1.0.3, passed in 931 s with
 the same survivors. The latency runs on the final netlists that this
 release adds to the own checks need the layouts and are not part of
 CI.
+The eighth run, at the commit that adds the further DRC draws, passed
+in 946 s.
 
 Failing input
 =============
