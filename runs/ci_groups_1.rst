@@ -67,7 +67,7 @@ steps in series        ``0341c2f``                      09:00:45 to 09:21:47  1,
 three groups, 5 jobs   ``ece904d``                      10:42:41 to 11:02:53  1,208 s, 5 jobs  1,212 s
 three groups, 12 jobs  ``ece904d`` with the 12 jobs of  11:33:49 to 11:50:15  982 s, 12 jobs   986 s
                        ``48239c6``
-three groups, 12 jobs  ``215ffb6``, which adds this    14:02:07 to 14:15:15  785 s, 12 jobs   788 s
+three groups, 12 jobs  ``215ffb6``, which adds this     14:02:07 to 14:15:15  785 s, 12 jobs   788 s
                        record
 three groups, 12 jobs  ``dc2c51d``, release 1.0.2       17:22:35 to 17:39:06  986 s, 12 jobs   991 s
 three groups, 12 jobs  ``ad21ba1``                      18:02:32 to 18:18:10  934 s, 12 jobs   938 s
