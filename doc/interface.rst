@@ -116,8 +116,9 @@ first cycle after it rises.
 The PHY (``u_phy``, module ``link_phy``) drives ``rx_data[63:0]``,
 ``rx_valid`` and ``rx_tag[3:0]`` from its own register, clocked by its
 ``clk`` pin, which the block drives from ``core_clk``. ``cfg[15:0]``
-are static configuration inputs of the PHY and ``status[7:0]`` are
-asynchronous status outputs.
+are configuration inputs of the PHY, driven from ``PHY_CFG`` on
+``apb_pclk`` (section 5.3), and ``status[7:0]`` are asynchronous status
+outputs.
 
 3.2 Round format
 ----------------
@@ -148,7 +149,7 @@ The framer accepts words only while the link is enabled (``PHY_CFG``
 bit 0 is 1, seen through a synchronizer). It expects word indices 0 to 4
 in order with equal parity. A round is complete when word 4 arrives,
 and is then delivered to all four partitions in the same cycle with the
-round number modulo 16, which is 0 for the first round after reset.
+round number modulo 16.
 
 A word with an unexpected index or parity ends the partial round, which
 is dropped and counted in ``TOP_STATUS.frame_drops``. If the offending
@@ -159,19 +160,23 @@ is dropped and counted in the same way.
 A whole round that is lost shows as a new round that starts with the
 parity of the last round started. Dropped and lost rounds are both
 counted in ``TOP_STATUS.frame_drops``, which saturates at 255. The
-parity of the first round after the link is enabled is not compared, and
-two whole rounds lost in a row cannot be seen, because the word tag
-carries one parity bit. Words that arrive during a core reset are
-neither stored nor counted.
+parity of the first round after the link is enabled or after a core
+reset is not compared, and two whole rounds lost in a row cannot be
+seen, because the word tag carries one parity bit. Words that arrive
+during a core reset or at the first two ``core_clk`` edges after
+``core_rst_n`` rises are neither stored nor counted.
 
 The round number on ``syn_round`` is one more than that of the last
 round delivered, plus the number of rounds missed in between. A missed
 round is one that was dropped or lost whole, and a link disable after at
-least one delivered round counts as one missed round when nothing else
-was missed. The number added for missed rounds is at most 14, so a
-partition sees a gap in ``syn_round`` after every loss and every link
-disable, also after 16 or more lost rounds. The first round after reset
-is numbered 0.
+least one delivered round counts as one missed round if no round was
+missed since the last delivered round when the link is disabled. Rounds
+missed after the disable add to it. The number added for missed rounds
+is at most 14, so a partition sees a gap in ``syn_round`` after every
+loss and every link disable, also after 16 or more lost rounds. Rounds
+are numbered from 0 at reset, missed rounds included, so the first round
+delivered after a reset is numbered by the rounds missed before it, at
+most 14.
 
 3.4 Latency
 -----------
@@ -236,8 +241,14 @@ address return 0 with ``apb_pslverr`` = 0. Writes to an unmapped or
 read-only address are ignored and answered with ``apb_pslverr`` = 0.
 Registers marked *core* live in the ``core_clk`` domain and are reached
 through the bridge, which holds ``apb_pready`` low until the core side
-has answered. All other accesses complete with ``apb_pready`` = 1 in
-their access phase.
+has answered. Writes to ``TOP_STATUS`` and ``PART_STS`` and reads of
+``DEM_WRITE`` do not use the bridge. They complete like accesses to
+APB-domain registers, with ``apb_pslverr`` = 0, also during a core
+reset. An access to an APB-domain register whose setup phase lies in
+the first ``apb_pclk`` cycle after ``apb_presetn`` rises completes with
+one wait state. Every other access to an APB-domain register completes
+with ``apb_pready`` = 1 in its access phase. Accesses to unmapped
+addresses complete in the same way.
 
 A bridge access that finds the core domain in reset, or that is in
 flight when the core reset is asserted, completes with
@@ -250,9 +261,9 @@ response, and the core half drops any result that arrives for it. A core
 reset of any legal length is seen by the APB half, because the core half
 holds a flag from the reset until the APB half has acknowledged it. The
 core domain counts as in reset until then, which is up to 6 ``apb_pclk``
-cycles after ``core_rst_n`` rises, so a core-register access in that
-time ends with ``apb_pslverr`` = 1. Accesses to APB-domain registers
-complete normally from the first cycle after ``apb_presetn`` rises.
+cycles after ``core_rst_n`` rises, or after ``apb_presetn`` rises where
+an APB reset overlaps those cycles, so a core-register access in that
+time ends with ``apb_pslverr`` = 1.
 
 A read of ``DEM_WRITE`` returns 0. An address that is not a multiple
 of 4 is unmapped.
@@ -285,8 +296,8 @@ the same cycle.
 5.3 PHY configuration
 ---------------------
 
-``PHY_CFG`` resets to 0. Bit 0 enables the link, and the other bits are
-passed to the PHY unchanged. While bit 0 is 1, a write is carried out
+``PHY_CFG`` resets to 0. All 16 bits drive the PHY's ``cfg`` pins, and
+bit 0 also enables the link. While bit 0 is 1, a write is carried out
 only if its bit 0 is 0 and its bits 15 to 1 equal the register's.
 Any other write is refused with ``apb_pslverr`` = 1 and has no effect.
 While ``scan_en`` is 1 the ``cfg`` pins are held at 0. An APB reset
@@ -317,6 +328,7 @@ Bits       Field                 Meaning
 ``23:16``  ``frame_drops``       rounds dropped or lost whole
 ``24``     ``credit_overflow``   an east credit was dropped (sticky)
 ``28:25``  ``credits``           east credits held now
+``31:29``  --                    0
 =========  ====================  ============================================
 
 6 Partition configuration and status
@@ -381,6 +393,8 @@ Bits           Field                 Meaning
 ``63:59``      --                    0
 =============  ====================  ============================================================================
 
+Every field is 0 after a core reset.
+
 ``max_window`` is the number of cycles from the first cycle of a
 window's load to the cycle in which its commit record is written to the
 ring, both included. ``max_turnaround`` is measured only when a window's
@@ -406,8 +420,8 @@ Bits       Field            Reset    Meaning
 ``10:5``   ``threshold``    4        low-confidence threshold for ``low_count``
 =========  ===============  =======  ==========================================
 
-A window takes ``iter_cap`` when it starts, so a ``CTRL`` write during a
-window applies from the next window. Rounds that arrive while
+A window takes ``iter_cap`` when it starts and ``threshold`` when its
+commit starts. Rounds that arrive while
 ``enable`` is 0 are ignored and not counted.
 DEM writes are carried out only while ``enable`` is 0 and no window is
 in progress (``busy`` in the status word is 0), and are ignored

@@ -142,10 +142,11 @@ other.
 
 Within a round the columns are ordered by class and then by row and
 position. Column ``(k, i, j)`` has index ``6 (base_k + i) + j``, where
-``base_k`` is the sum of ``rows`` over the classes before ``k``. The
-rows of all classes add up to at most 126, so a round has at most 756
-columns. A class that would take the total past 126 is skipped, and
-``dem_error`` is set in status.
+``base_k`` is the sum of ``rows`` over the classes taken before ``k``.
+The rows of all classes add up to at most 126, so a round has at most
+756 columns. A class whose rows would take the total of the classes
+taken before it past 126 is skipped, and ``dem_error`` is set in
+status. Later classes that fit are taken.
 
 5.3 Numbers
 -----------
@@ -281,6 +282,8 @@ finds no free slot is dropped and counted, and a round whose
 taken shows a gap. In both cases the rounds held are discarded and the
 next window is a first window, which starts from the rounds after the
 gap. A window in progress finishes and commits as usual. A round that
+shows a gap is taken even when six rounds are held, and is not counted
+as dropped. A round that
 shows a gap in the cycle in which a window load takes slots 0 to 2 is
 dropped and counted as well, because the restarted buffer would write
 slot 0 while the load reads it. The next first window then starts from
@@ -292,7 +295,8 @@ other than the first, the check states of old rounds 3 to 5 move to
 rounds 0 to 2. The committed columns of old round 2 leave the checks of
 new round 0, so at each of its checks ``det`` is inverted where the
 boundary is 1, ``par`` is inverted where the boundary XOR the crossing
-signs is 1, and a check whose ``idx`` has ``dr`` = 1 restarts its minima
+signs is 1, and a check whose ``idx`` names a sender with ``dr`` = 1
+(not ``0xFF``) restarts its minima
 as ``(min2, 0xFF, 15)``. The new rounds' checks take their detectors and
 start as in section 5.4, and their columns are fresh. The edge-sign and
 posterior slots form a ring of six rounds, so the move is a change of
