@@ -287,10 +287,19 @@ Status      ``status[7:0]``                                   wire to the first 
 Clock       ``clk``                                           arrival beside that of the receive register's clock
 ==========  ================================================  ========================================================
 
-The 16 configuration pins come from the APB registers through a gate
-that holds them at 0 while ``scan_en`` is 1. They change only while the
-link is disabled (interface specification, section 5.3), so the PHY's
-views give them no check and their arrival is reported. The 8 status
+The 16 configuration pins are driven from ``PHY_CFG`` through a gate
+that holds them at 0 while ``scan_en`` is 1 (interface specification,
+section 5.3). Every change is launched by ``apb_pclk``, asynchronously
+to the PHY's ``clk``. ``cfg[0]`` changes at every write that enables or
+disables the link, while the PHY is clocked and sending.
+``cfg[15:1]`` change at writes while the link is disabled, and a write
+that enables the link changes them at the same ``apb_pclk`` edge as
+``cfg[0]``. An APB reset alone clears all 16 pins within three
+``apb_pclk`` cycles of ``apb_presetn`` falling, also while the link is
+enabled and words arrive. The PHY's views give these pins no timing
+check, because the PHY is assumed to take them through its own
+synchronizers or to accept a change at any time, and their arrival is
+reported. The 8 status
 pins change at any time and enter two-flop synchronizers on
 ``apb_pclk``. The constraints bound their wire to the first stage at
 1,111 ps, and no hold check starts there. The results of each mode and
@@ -414,11 +423,13 @@ of 60 x 110 um, a clock-to-output of 380 ps at most at SS and 70 ps at
 least at FF, and an internal insertion of 150 ps. The PHY's 50 mW is
 not in the views. The sign-off configuration and the IR estimate take it
 from the same figures. The other figures in the views are the project's
-own and stand until the PHY team delivers its views. They are the pin
+own and stand until the PHY team confirms them. They are the pin
 order and layers on the east edge, the M7 supply straps, the pin
 capacitances (2.0 fF on ``clk``, 1.2 fF on ``cfg``), the largest output
 load of 46.08 fF with the SS arc rising to 570 ps there, the output
-transitions and the leakage.
+transitions, the leakage, and the assumption that the PHY takes its
+``cfg`` pins through its own synchronizers or accepts a change at any
+time (section 6).
 
 Each SDC is written by the timer from the project's mode constraints
 on the final netlist and stands alone. Read alone on the hand-off

@@ -203,7 +203,9 @@ library (link_phy_tt) {
       }
     }
 
-    /* Static configuration, so no arcs */
+    /* Driven from PHY_CFG on apb_pclk, asynchronously to clk. No arcs:
+       the PHY is assumed to take these pins through its own
+       synchronizers or to accept a change at any time. */
     bus (cfg) {
       bus_type : phy_bus_16 ;
       direction : input ;
