@@ -47,7 +47,7 @@ model-test:
 # sign-off run that judged them.
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_LOGS := $(CHECKS)/handoff
-HANDOFF_RUN  ?= runs/release_4.rst
+HANDOFF_RUN  ?= runs/release_5.rst
 HANDOFF_PHY  := views/link_phy
 MODES        := func shift
 
