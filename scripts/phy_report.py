@@ -113,8 +113,8 @@ def group_row(group, run, insertion):
         if "value" in result:
             held = f"held at {result['value']} by case"
             return held, held, "no arc"
-        setup = "no check, static" if result["setup"] == "unchecked" else signed(result["setup"])
-        hold = "no check, static" if result["hold"] == "unchecked" else signed(result["hold"])
+        setup = "no check, async" if result["setup"] == "unchecked" else signed(result["setup"])
+        hold = "no check, async" if result["hold"] == "unchecked" else signed(result["hold"])
         return setup, hold, "no arc"
     return f"{signed(result['bound'])} max delay", "no check, async", "no arc"
 
