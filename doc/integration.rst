@@ -23,7 +23,7 @@ from west to east between y = 179.280 um and y = 203.310 um. Two
 partitions lie north of it and their mirror images south of it. The PHY
 sits 8 um from the west edge, centered on the spine, with its pins
 facing east. The layout figures in this document are those of the
-final layouts of the run record "Release 1.0.3", which are those of the
+final layouts of the run record "Release 1.0.4", which are those of the
 second clean run built again.
 Its blocks are placed as listed below, with coordinates from the die's
 south-west corner.
@@ -238,7 +238,7 @@ VSS     40.50, 191.32    9.56         1.37%              14 mV (2%)
 ======  ===============  ===========  =================  ===============
 
 The figures come from the top's sign-off IR solution of the run record
-"Release 1.0.3". The worst drop of the top as a whole is 10.05 mV
+"Release 1.0.4". The worst drop of the top as a whole is 10.05 mV
 (1.44%), and of a partition 2.78 mV (0.40%), so the two levels together
 lose 12.83 mV (1.83%) of the 21 mV. Read against the SS supply of
 0.63 V, the same drops are 1.60% at the top, 0.44% in a partition,
@@ -325,7 +325,7 @@ configuration pin arrives 722 ps after the ``apb_pclk`` edge at SS in
 SS and 272.9 to 305.8 ps at FF, against 479.2 to 552.8 ps and 274.9 to
 322.9 ps at the receive register. These figures come from
 ``make phy-interface`` on the final layouts of the run record
-"Release 1.0.3". The first figures are in the record "PHY interface in flat timing".
+"Release 1.0.4". The first figures are in the record "PHY interface in flat timing".
 
 7 Partition budgets
 ===================
@@ -378,8 +378,8 @@ hold need at ``sts_data`` lies 13.3 ps ahead of the partition's zero
 budget. Flat timing is the judge at these ports. In ``shift`` every
 late figure is within the 4 ns budget. The figures come from
 ``make handoff`` on the final layouts of the run record
-"Release 1.0.3", which gave the same budget table as the hand-offs of
-releases 1.0.1 and 1.0.2. The first
+"Release 1.0.4", which gave the same budget table as the hand-offs of
+releases 1.0.1 to 1.0.3. The first
 figures are in the record "First hand-off, partition budgets and Liberty
 check".
 
@@ -437,7 +437,7 @@ netlist, it times the same paths as the project's constraints. The
 timing models are meant to be used under the SDC's 5% cell derates.
 At the east, APB and scan ports the top's models match flat timing
 within 3.0 ps at every input and output (``make check-liberty``, record
-"Release 1.0.3"). The model writer times an output by its last cell's
+"Release 1.0.4"). The model writer times an output by its last cell's
 table and leaves out the wire between that cell and the pin, so every
 output of the top is
 driven by a port buffer of its own (``BUFx4_ASAP7_75t_L``), which repair

@@ -81,4 +81,7 @@ swd_top release 1.0.3       whole run     +141.6   0      +10.3  --        0    
 both levels, flat, 1.0.3    own checks    +39.6    0      +9.9   --        --   394,481     release_4.rst
 swd_part DRC, 8 draws       drc           --       --     --     --        0    94,418      drc_seeds_2.rst
 swd_top DRC, 2 draws        drc           --       --     --     --        0    16,809      drc_seeds_2.rst
+swd_part release 1.0.4      whole run     +56.4    0      +9.2   --        0    94,418      release_5.rst
+swd_top release 1.0.4       whole run     +141.6   0      +10.3  --        0    16,809      release_5.rst
+both levels, flat, 1.0.4    own checks    +39.6    0      +9.9   --        --   394,481     release_5.rst
 ==========================  ============  =======  =====  =====  ========  ===  ==========  ========================

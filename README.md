@@ -11,8 +11,8 @@ partition `swd_part`, each with 11 SRAMs.
 
 ## 1 Status
 
-This is release 1.0.3 (git tag `v1.0.3`, run `release_4`). From an
-empty build folder at commit `c6104e7`, one `make signoff` built both
+This is release 1.0.4 (git tag `v1.0.4`, run `release_5`). From an
+empty build folder at commit `3b3fa61`, one `make signoff` built both
 levels and ended with SIGNOFF PASS at `swd_part` (28 checks) and at
 `swd_top` (30 checks), and every own check passed, the equivalence
 proof of the partition's final netlist and the fixed latencies on the
@@ -36,13 +36,18 @@ what its floorplan check needs, and the floorplan check has been seen
 to fail at every top-level rule. Release 1.0.3 adds no design change
 either. Its own checks add the equivalence proof of the partition's
 final netlist (run `equiv_final_1`) and the fixed latencies on the
-final netlists of both levels (run `latency_checks_3`). The git tags
-`v1.0`, `v1.0.1`, `v1.0.2` and `v1.0.3` mark the four releases.
+final netlists of both levels (run `latency_checks_3`). Release 1.0.4
+adds no design change. It corrects the interface specification, the
+datasheet and the integration notes where they stated rules that the
+design does not follow or left its behaviour open, and the comment on
+the `cfg` pins in the PHY's Liberty views. The git tags `v1.0`,
+`v1.0.1`, `v1.0.2`, `v1.0.3` and `v1.0.4` mark the five releases.
 
 The layouts are those of commit `1f716fa` (run `clean_signoff_2`).
-Five later clean runs built them again with the same DEF, netlist and
-parasitics and passed the same way (runs `clean_signoff_3`,
-`clean_signoff_4`, `clean_signoff_5`, `release_3` and `release_4`).
+Six later clean runs built them again and passed the same way (runs
+`clean_signoff_3`, `clean_signoff_4`, `clean_signoff_5`, `release_3`,
+`release_4` and `release_5`), with the same DEF, netlist and parasitics
+or, in `release_5`, the same netlist, parasitics, LEF and Liberty.
 
 `make handoff` builds GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 of both levels, the PHY views and the partition budgets, with an index
@@ -60,37 +65,37 @@ typical supply at which sign-off solves IR, with the share of the
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Partition, mode `func` | 900 MHz at SS (1.111 ns) | setup +56.4 ps at SS and +440.7 ps at FF, hold +27.2 ps at SS and +9.2 ps at FF | release_4 |
-| Partition, mode `shift` | 100 MHz | setup +5,602.9 ps at SS and +5,774.1 ps at FF, hold +27.2 ps at SS and +9.2 ps at FF | release_4 |
-| Top, mode `func` | 900 MHz at SS (1.111 ns) | setup +141.6 ps at SS and +350.2 ps at FF, hold +30.5 ps at SS and +10.3 ps at FF | release_4 |
-| Top, mode `shift` | 100 MHz | setup +328.7 ps at SS and +711.5 ps at FF, hold +30.5 ps at SS and +10.3 ps at FF | release_4 |
-| Flat timing, `func` | closed with extracted parasitics | setup +39.6 ps at SS and +332.0 ps at FF, hold +28.6 ps at SS and +9.9 ps at FF | release_4 |
-| Flat timing, `shift` | closed with extracted parasitics | setup +340.2 ps at SS and +707.1 ps at FF, hold +28.6 ps at SS and +9.9 ps at FF | release_4 |
-| Partition boundary, flat | closed with extracted parasitics | setup +82.2 ps at SS, hold +35.0 ps at FF | release_4 |
-| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 394,600 (94,400, 17,000) | release_4, size_split_1 |
-| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | release_4 |
-| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | release_4 |
-| Iteration cap | fits the window time | 7 at 12 lanes. The `unresolved` run reaches the cap with the slowest legal DEM in 3,048 cycles a window, budgeted at 3,074 (datasheet, section 8.2) | release_4 |
-| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1`, in the RTL and the final netlists | release_4, latency_checks_3 |
-| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits, in the RTL and the final netlists | release_4, latency_checks_3 |
-| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | release_4 |
-| Power for IR analysis | PHY 50 mW, each SRAM 3 mW | block 418.2 mW at TT in the workload, 90.7 mW a partition (estimates, section 4) | release_4 |
-| IR drop, partition | 1 % (7 mV), its share of the block's 3 % | 2.78 mV, 0.40 % (0.44 % of 0.63 V) | release_4 |
-| IR drop, top | 2 % (14 mV), its share of the block's 3 % | 10.05 mV, 1.44 % (1.60 % of 0.63 V) | release_4 |
-| IR drop, both levels | 3 % (21 mV) | 12.83 mV, 1.83 % (2.04 % of 0.63 V) | release_4 |
-| IR drop at the PHY pins, VDD | 2 % (14 mV) | 5.82 mV, 0.83 % (0.92 % of 0.63 V) | release_4 |
-| IR drop at the PHY pins, VSS | 2 % (14 mV) | 9.56 mV, 1.37 % (1.52 % of 0.63 V) | release_4 |
-| PHY receive pins | closed at SS and FF, both modes | setup +336.9 ps at SS, hold +36.1 ps at FF | release_4 |
-| PHY status pins | bound to one core period | +1,084.5 ps at SS | release_4 |
-| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 1.4 %) | release_4 |
-| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | release_4 |
-| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | release_4 |
-| Channels between partitions | 12 um at most | 11.88 um | release_4 |
-| Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | release_4 |
-| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | release_4 |
-| Equivalence | netlist equal to RTL | final netlist proved equal to the synthesis netlist and to the RTL at both levels by the sign-off command, with the scan enable low, except 126 of the partition's 39,785 compare points, which rest on 64 random runs of 20,000 cycles. The equivalence checker proves the partition's final netlist equal to the RTL in full | release_4, equiv_final_1 |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels, on the windows drawn (section 4) | release_4, drc_seeds_1, drc_seeds_2 |
-| LVS | no class beyond a stock block's | pass at both levels, by a trace of metal and vias to every pin | release_4 |
+| Partition, mode `func` | 900 MHz at SS (1.111 ns) | setup +56.4 ps at SS and +440.7 ps at FF, hold +27.2 ps at SS and +9.2 ps at FF | release_5 |
+| Partition, mode `shift` | 100 MHz | setup +5,602.9 ps at SS and +5,774.1 ps at FF, hold +27.2 ps at SS and +9.2 ps at FF | release_5 |
+| Top, mode `func` | 900 MHz at SS (1.111 ns) | setup +141.6 ps at SS and +350.2 ps at FF, hold +30.5 ps at SS and +10.3 ps at FF | release_5 |
+| Top, mode `shift` | 100 MHz | setup +328.7 ps at SS and +711.5 ps at FF, hold +30.5 ps at SS and +10.3 ps at FF | release_5 |
+| Flat timing, `func` | closed with extracted parasitics | setup +39.6 ps at SS and +332.0 ps at FF, hold +28.6 ps at SS and +9.9 ps at FF | release_5 |
+| Flat timing, `shift` | closed with extracted parasitics | setup +340.2 ps at SS and +707.1 ps at FF, hold +28.6 ps at SS and +9.9 ps at FF | release_5 |
+| Partition boundary, flat | closed with extracted parasitics | setup +82.2 ps at SS, hold +35.0 ps at FF | release_5 |
+| Placed cells | about 121,000 (27,000 a partition, 13,000 top) | 394,481 (94,418 a partition, 16,809 top) against the corrected plan of 394,600 (94,400, 17,000) | release_5, size_split_1 |
+| SRAMs and PHY | 44 SRAMs, one PHY | 44 and one | release_5 |
+| Window time | 3,200 cycles at most | 2,796 in the workload, longest window 3,048 | release_5 |
+| Iteration cap | fits the window time | 7 at 12 lanes. The `unresolved` run reaches the cap with the slowest legal DEM in 3,048 cycles a window, budgeted at 3,074 (datasheet, section 8.2) | release_5 |
+| PHY pins to `syn_*` | 4 cycles, same for all four | 4 cycles at `u_part_x0`, `u_part_x1`, `u_part_z0`, `u_part_z1`, in the RTL and the final netlists | release_5, latency_checks_3 |
+| `cor_*` to east pins | 4 cycles, same for all four | 4 cycles at all four, net of merger waits, in the RTL and the final netlists | release_5, latency_checks_3 |
+| Posteriors to next first read | 24 cycles | at most 9 cycles at all four | release_5 |
+| Power for IR analysis | PHY 50 mW, each SRAM 3 mW | block 418.2 mW at TT in the workload, 90.7 mW a partition (estimates, section 4) | release_5 |
+| IR drop, partition | 1 % (7 mV), its share of the block's 3 % | 2.78 mV, 0.40 % (0.44 % of 0.63 V) | release_5 |
+| IR drop, top | 2 % (14 mV), its share of the block's 3 % | 10.05 mV, 1.44 % (1.60 % of 0.63 V) | release_5 |
+| IR drop, both levels | 3 % (21 mV) | 12.83 mV, 1.83 % (2.04 % of 0.63 V) | release_5 |
+| IR drop at the PHY pins, VDD | 2 % (14 mV) | 5.82 mV, 0.83 % (0.92 % of 0.63 V) | release_5 |
+| IR drop at the PHY pins, VSS | 2 % (14 mV) | 9.56 mV, 1.37 % (1.52 % of 0.63 V) | release_5 |
+| PHY receive pins | closed at SS and FF, both modes | setup +336.9 ps at SS, hold +36.1 ps at FF | release_5 |
+| PHY status pins | bound to one core period | +1,084.5 ps at SS | release_5 |
+| SLVT share | 28 % of cells at most | 25.5 % (partition 26.5 %, top 1.4 %) | release_5 |
+| Partition utilization | 52 % at the start | 52.0 % outline, 55.9 % at sign-off | release_5 |
+| Outline | about 1.2 : 1, wide | 459.324 x 382.590 um, 1.201 : 1 | release_5 |
+| Channels between partitions | 12 um at most | 11.88 um | release_5 |
+| Coverage | 90 % of lines and branches | partition 99.8 % and 98.9 %, top 99.1 % and 98.2 % | release_5 |
+| Mutants | killed or argued | partition 100 % (control 85 %), top 90 % (control 95 %) | release_5 |
+| Equivalence | netlist equal to RTL | final netlist proved equal to the synthesis netlist and to the RTL at both levels by the sign-off command, with the scan enable low, except 126 of the partition's 39,785 compare points, which rest on 64 random runs of 20,000 cycles. The equivalence checker proves the partition's final netlist equal to the RTL in full | release_5, equiv_final_1 |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on the windows drawn (section 4) | release_5, drc_seeds_1, drc_seeds_2 |
+| LVS | no class beyond a stock block's | pass at both levels, by a trace of metal and vias to every pin | release_5 |
 | Continuous integration | about 20 minutes | 931 s at the commit of release 1.0.3 and 991 s at that of release 1.0.2, 788 s to 986 s in earlier runs, in three groups side by side, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
 
 The first cell counts of the block were estimates made before the design.
@@ -172,7 +177,10 @@ These items stay open. The first is listed in `signoff/pending`.
 - Every SRAM figure (timing at SS and FF, 3 mW in IR and power) rests
   on the kit's typical-only fake SRAM views and is an estimate. The
   PHY's pin capacitances, load limit, transitions and leakage are the
-  project's own until the PHY team delivers its views.
+  project's own until the PHY team confirms them, and so is the
+  assumption that the PHY takes its `cfg` pins through its own
+  synchronizers or accepts a change at any time, on which their lack
+  of a timing check rests (integration notes, section 6).
 - Two whole rounds lost in a row are not seen by the framer, because
   the word tag carries one parity bit, so such a loss joins rounds in a
   window.
@@ -188,10 +196,10 @@ The design also has these limits, which are part of what it does:
 - The iteration cap is 7 at 12 lanes, the count that fits the window
   time of 3,200 cycles.
 
-The testbench's 11 runs took 45 s and 42 s in the two levels' sign-off
-runs of `release_4`, and 45 s and 49 s in those of `release_3`, which
-shared the machine with other DRC runs. Nine of them load the whole DEM
-over APB at 100 MHz.
+The testbench's 11 runs took 28 s and 31 s of simulator wall time in the
+two levels' sign-off runs of `release_5`, and the sign-off command noted
+45 s and 42 s in those of `release_4` on an earlier machine. Nine of
+them load the whole DEM over APB at 100 MHz.
 
 The RTL is frozen at commit `4f54208`. From there on, an RTL change
 needs a reason from a report, a review finding or a failing test.
