@@ -241,8 +241,8 @@ address return 0 with ``apb_pslverr`` = 0. Writes to an unmapped or
 read-only address are ignored and answered with ``apb_pslverr`` = 0.
 Registers marked *core* live in the ``core_clk`` domain and are reached
 through the bridge, which holds ``apb_pready`` low until the core side
-has answered. Writes to ``TOP_STATUS`` and ``PART_STS`` and reads of
-``DEM_WRITE`` do not use the bridge. They complete like accesses to
+has answered. Writes to ``TOP_STATUS``, ``PART_STS_LO`` and
+``PART_STS_HI`` and reads of ``DEM_WRITE`` do not use the bridge. They complete like accesses to
 APB-domain registers, with ``apb_pslverr`` = 0, also during a core
 reset. An access to an APB-domain register whose setup phase lies in
 the first ``apb_pclk`` cycle after ``apb_presetn`` rises completes with
