@@ -73,6 +73,8 @@ three groups, 12 jobs  ``dc2c51d``, release 1.0.2       17:22:35 to 17:39:06  98
 three groups, 12 jobs  ``ad21ba1``                      18:02:32 to 18:18:10  934 s, 12 jobs   938 s
 three groups, 12 jobs  ``3b158c4``, release 1.0.3       22:13:53 to 22:29:24  927 s, 12 jobs   931 s
 three groups, 12 jobs  ``cd74eec``                      23:36:44 to 23:52:30  942 s, 12 jobs   946 s
+three groups, 12 jobs  ``ef26efa``, new machine         12:25:50 to 12:41:54  960 s, 12 jobs   964 s
+three groups, 12 jobs  ``79ca5cd``, release 1.0.4       14:50:24 to 15:04:51  863 s, 12 jobs   867 s
 =====================  ===============================  ====================  ===============  ========
 
 With 5 jobs the first two groups ended after about 12 minutes, and the
@@ -119,6 +121,10 @@ release adds to the own checks need the layouts and are not part of
 CI.
 The eighth run, at the commit that adds the further DRC draws, passed
 in 946 s.
+
+The ninth run, at ``ef26efa`` on a new machine of the same size (15
+cores, 47 GB), passed in 964 s, and the tenth, at the commit of release
+1.0.4, in 867 s, both with the same survivors.
 
 Failing input
 =============

@@ -96,7 +96,7 @@ typical supply at which sign-off solves IR, with the share of the
 | Equivalence | netlist equal to RTL | final netlist proved equal to the synthesis netlist and to the RTL at both levels by the sign-off command, with the scan enable low, except 126 of the partition's 39,785 compare points, which rest on 64 random runs of 20,000 cycles. The equivalence checker proves the partition's final netlist equal to the RTL in full | release_5, equiv_final_1 |
 | DRC | no class beyond a stock block's | 0 judged markers at both levels, on the windows drawn (section 4) | release_5, drc_seeds_1, drc_seeds_2 |
 | LVS | no class beyond a stock block's | pass at both levels, by a trace of metal and vias to every pin | release_5 |
-| Continuous integration | about 20 minutes | 931 s at the commit of release 1.0.3 and 991 s at that of release 1.0.2, 788 s to 986 s in earlier runs, in three groups side by side, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
+| Continuous integration | about 20 minutes | 867 s at the commit of release 1.0.4, 931 s at that of release 1.0.3 and 991 s at that of release 1.0.2, 788 s to 986 s in earlier runs, in three groups side by side, mutants of both levels and the window check included (1,262 s in series before) | ci_groups_1 |
 
 The first cell counts of the block were estimates made before the design.
 The check-state array, its read and update networks and the buffers
